@@ -181,7 +181,7 @@ top: top-finish
 
 # Picture of the placed top
 IMAGE_LEFS := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PART)/ofe_part.lef
+  $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TOP)/ofe_part_route.lef
 
 $(TOP)/layout.png: $(TOP)/place.odb scripts/layout_image.py
 	@echo "ofe_top: layout picture"

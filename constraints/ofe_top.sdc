@@ -39,6 +39,12 @@ if {$mode eq "func"} {
     # core periods, so its setup is checked over four cycles.
     set_multicycle_path -setup 4 -from [get_ports scan_en]
     set_multicycle_path -hold 3 -from [get_ports scan_en]
+    # Scan enable also reaches the ring registers, which ring_clk clocks in
+    # function; the crossing bound below would time it against ring_clk from
+    # the core clock's mean arrival. Sign-off holds scan enable at 0 in
+    # function, and in shift the ring registers run on clk, so the flow
+    # leaves this path out.
+    set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
   }
 } else {
   # Shift runs in test mode, where the ring registers are clocked by clk

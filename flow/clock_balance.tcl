@@ -31,24 +31,55 @@ proc delay_pins {pins count cell location} {
   }
 }
 
+# Find the hub above a sink or a branch head: the buffer named clock_hub_*,
+# or a clone of it that the builder made, that its clock passes, or none
+proc branch_hub {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match "*clock_hub_*" [$inst getName]]} {
+      return [$inst findITerm A]
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return none
+    }
+    set net [$input getNet]
+  }
+  return none
+}
+
 # Delay the early branches of the clock clk
-# The builder estimates each gated branch from its fanout. Each branch whose
-# latest sink is a whole buffer stage ahead of the latest sink of the tree
-# gets buffers in front of its head, measured at the given corner. A stage of
-# sg13g2_buf_2 adds 0.09 to 0.11 ns at the slow corner, so 0.12 ns is counted
-# per buffer to avoid overshooting. A macro's clock pin gets sg13g2_buf_8,
-# since its pin may lie across the macro from the buffer. Sinks of the cells
-# named in skip are left out.
+# The builder estimates each gated branch from its fanout. Within each hub,
+# each branch whose latest sink is a whole buffer stage ahead of the hub's
+# latest sink gets buffers in front of its head; then each hub whose latest
+# sink is a stage ahead of the tree's latest gets buffers in front of it.
+# Latencies are measured at the given corner. A stage of sg13g2_buf_2 adds
+# 0.09 to 0.11 ns at the slow corner, so 0.12 ns is counted per buffer to
+# avoid overshooting. A macro's clock pin gets sg13g2_buf_8, since its pin may
+# lie across the macro from the buffer, and a hub sg13g2_buf_4. Sinks of the
+# cells named in skip are left out.
 proc balance_branches {corner skip {stage_delay 0.12}} {
   global dbu
   for {set pass 1} {$pass <= 4} {incr pass} {
     estimate_parasitics -placement
     set latest {}
+    set hub_of {}
+    set hub_latest {}
     dict for {pin times} [dict get [::clock_arrival::latencies $skip] clk] {
-      set head [branch_head [sta::sta_to_db_pin $pin]]
+      set sink [sta::sta_to_db_pin $pin]
+      set head [branch_head $sink]
+      set hub [branch_hub [expr {$head eq "root" ? $sink : $head}]]
       set latency [expr {1e9 * [dict get $times $corner]}]
       if {![dict exists $latest $head] || $latency > [dict get $latest $head]} {
         dict set latest $head $latency
+      }
+      dict set hub_of $head $hub
+      if {![dict exists $hub_latest $hub] || $latency > [dict get $hub_latest $hub]} {
+        dict set hub_latest $hub $latency
       }
     }
     set tree_latest [tcl::mathfunc::max {*}[dict values $latest]]
@@ -57,7 +88,8 @@ proc balance_branches {corner skip {stage_delay 0.12}} {
       if {$head eq "root"} {
         continue
       }
-      set count [expr {int(($tree_latest - $latency) / $stage_delay)}]
+      set target [dict get $hub_latest [dict get $hub_of $head]]
+      set count [expr {int(($target - $latency) / $stage_delay)}]
       set box [$head getBBox]
       set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
       set head_name "[[$head getInst] getName]/[[$head getMTerm] getName]"
@@ -65,9 +97,139 @@ proc balance_branches {corner skip {stage_delay 0.12}} {
       delay_pins [get_pins $head_name] $count $cell $location
       incr inserted $count
     }
+    dict for {hub latency} $hub_latest {
+      if {$hub eq "none"} {
+        continue
+      }
+      set count [expr {int(($tree_latest - $latency) / $stage_delay)}]
+      set box [$hub getBBox]
+      set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+      delay_pins [get_pins "[[$hub getInst] getName]/A"] $count sg13g2_buf_4 $location
+      incr inserted $count
+    }
     puts [format "clock balance: pass %d, latest sink %.3f ns, %d buffers added" $pass $tree_latest $inserted]
     if {$inserted == 0} {
       break
     }
   }
+}
+
+# Delay the early leaf clusters of the clock clk
+# After the branches are balanced, the registers that a hub's tree clocks
+# directly still arrive ahead of the gated branches, and a gated branch's own
+# tree spreads by up to half a nanosecond. The sinks of each net whose latest
+# sink is more than the tolerance and a whole stage ahead of the tree's latest
+# sink before this balancing get buffers in front of them; the buffers drive
+# those sinks alone, since a tree buffer may drive sinks and further buffers
+# at once. The target stays fixed over the passes: a chain of sg13g2_buf_2
+# adds up to 0.17 ns a stage at the slow corner. Sinks of the cells named in
+# skip are left out.
+proc balance_leaves {corner skip {tolerance 0.15} {stage_delay 0.17}} {
+  global dbu
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    estimate_parasitics -placement
+    set latest {}
+    set sinks {}
+    dict for {pin times} [dict get [::clock_arrival::latencies $skip] clk] {
+      set sink [sta::sta_to_db_pin $pin]
+      set net [$sink getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        continue
+      }
+      set latency [expr {1e9 * [dict get $times $corner]}]
+      if {![dict exists $latest $net] || $latency > [dict get $latest $net]} {
+        dict set latest $net $latency
+      }
+      dict lappend sinks $net $pin
+    }
+    set tree_latest [tcl::mathfunc::max {*}[dict values $latest]]
+    if {$pass == 1} {
+      set target $tree_latest
+    }
+    set inserted 0
+    set groups 0
+    dict for {net latency} $latest {
+      set count [expr {int(($target - $tolerance - $latency) / $stage_delay)}]
+      if {$count <= 0} {
+        continue
+      }
+      set pins [dict get $sinks $net]
+      set box [[sta::sta_to_db_pin [lindex $pins 0]] getBBox]
+      set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+      delay_pins $pins $count sg13g2_buf_2 $location
+      incr inserted $count
+      incr groups
+    }
+    puts [format "clock balance: leaf pass %d, target %.3f ns, latest sink %.3f ns, %d buffers added before %d groups of sinks" \
+      $pass $target $tree_latest $inserted $groups]
+    if {$inserted == 0} {
+      break
+    }
+  }
+}
+
+# Split the clock nets whose driver has more loads than Liberty's fanout limit
+# The builder's first buffer behind some clock gates drove 16 buffers. Each
+# such net's loads are taken in groups of up to the limit, ordered by x, and
+# each group gets an sg13g2_buf_8 at its middle.
+proc split_clock_fanout {limit} {
+  global block dbu
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] + [llength [$net getBTerms]] <= $limit} {
+      continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
+      set pins [lmap load $group {get_pins "[[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]"}]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list $x $y] -buffer_name clock_split_buffer -net_name clock_split]]
+      [[$buffer findITerm X] getNet] setSigType CLOCK
+    }
+    incr split
+  }
+  puts "clock balance: $split clock nets split to a fanout of $limit"
+}
+
+# Buffer the clock pins whose slew is over a limit at a corner
+# Legalizing the tree can leave a leaf buffer far from some of its sinks. The
+# pins of each net that are over the limit get an sg13g2_buf_8 at their middle.
+proc repair_clock_slew {corner limit} {
+  global dbu
+  estimate_parasitics -placement
+  set over {}
+  foreach pin [clock_tree_pins] {
+    if {[pin_slew $pin $corner] > $limit} {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "" || ![$db_pin isInputSignal] || [$db_pin getNet] eq "NULL"} {
+        continue
+      }
+      dict lappend over [[$db_pin getNet] getName] $pin
+    }
+  }
+  dict for {name pins} $over {
+    set points [lmap pin $pins {[sta::sta_to_db_pin $pin] getAvgXY}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / [llength $points] / double($dbu)}]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list $x $y] -buffer_name clock_slew_buffer -net_name clock_slew]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+  }
+  puts "clock balance: [dict size $over] clock nets buffered for slew over $limit ns at $corner"
 }

@@ -8,6 +8,8 @@ import pya
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = [os.path.abspath(path) for path in lefs.split()]
+# Only the LEF files named, not every LEF beside the DEF
+config.read_lef_with_def = False
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.macro_resolution_mode = 1

@@ -8,6 +8,8 @@ part_views = "build/ofe_part"
 
 [files]
 synth = "build/ofe_top/synth.v"
+odb = "build/ofe_top/finish.odb"
+gds = "build/ofe_top/ofe_top.gds"
 
 [[mode]]
 name = "func"

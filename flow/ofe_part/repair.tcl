@@ -184,12 +184,19 @@ dict for {name net} $touched {
   }
 }
 
-# Take the non-default rule off every net before the detailed router
-# The clock nets keep their double-width wiring from the routing stage. With
-# the rule on, the detailed router reworked parts of 88 untouched clock nets
-# and left them open, with minimum-area misses on Metal4 and Metal5 (r08).
+# Take the non-default rule off every net but the clock nets before the
+# detailed router
+# The detailed router rewrites every net's wiring. With the rule off the clock
+# nets too, it routed every trunk again at single width (611 of 727 trunk nets
+# in r11). With the rule kept on the clock nets, and the untouched nets' guides
+# kept as above, the trunks come out at double width and the router leaves no
+# violation and no open net (r12). The earlier run with the rule on, which
+# left 88 clock nets open (r08), differed in routing globally by increments
+# rather than in full; which difference mattered was not isolated. Holding
+# the clock nets out of the router as special nets was also tried (r12): the
+# router then crashed while writing the pins' access points.
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }

@@ -39,21 +39,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Build the tree of the top's registers, gates and strips
-# Liberty limits every net to a fanout of 8, clock nets included, so leaf
-# clusters take at most eight sinks, within 60 um as in the partition.
-clock_tree_synthesis \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable \
-  -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 \
-  -apply_ndr none \
-  -repair_clock_nets
-set_propagated_clock [all_clocks]
-
-# Drive the trunk from a buffer at the clock pin
+# Drive the clock from a buffer at the clock pin
 set pin_box [[$block findBTerm clk] getBBox]
 set core [$block getCoreArea]
 set root_x [expr {double([$pin_box xCenter]) / $dbu}]
@@ -62,12 +48,6 @@ set root [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net clk
   -location [list $root_x $root_y] -buffer_name clock_input_buffer -net_name clock_input]]
 set clock_input [[$root findITerm X] getNet]
 $clock_input setSigType CLOCK
-set tree_loads {}
-foreach iterm [$clock_input getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend tree_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-}
 
 # Make a clock buffer with a new output net
 proc clock_buffer {name master x y input_net} {
@@ -81,6 +61,127 @@ proc clock_buffer {name master x y input_net} {
   [$inst findITerm X] connect $net
   return $net
 }
+
+# Split the top's sinks between two hubs
+# The top's registers, gates and strips lie mostly west of the cluster, in the
+# west units and the bus stages, and in the collector at the east edge; the
+# clock pin is on the south edge under the vertical channel. The builder's own
+# tree reached the far sinks through 30 buffers and was then padded to 4.6 ns
+# at the slow corner (r10). Each side gets a hub at the middle of its sinks,
+# fed by a trunk of sg13g2_buf_16, and the builder makes a tree below each hub.
+# Sinks within 600 um of the clock pin, such as the core reset synchronizer,
+# stay on the clock input and get their delay in the leaf balancing.
+set split_x [expr {$root_x}]
+set sides {west {} east {}}
+set near_root 0
+foreach iterm [$clock_input getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  if {abs($x - $root_x) + abs($y - $root_y) < 600.0} {
+    incr near_root
+    continue
+  }
+  set side [expr {$x < $split_x ? "west" : "east"}]
+  dict lappend sides $side [list $iterm $x $y]
+}
+puts "cts: $near_root sinks stay on the clock input"
+
+# Lay a trunk along the south band and up to the hub, one sg13g2_buf_16 every
+# trunk_step um, and hang the side's sinks on the hub
+# The strips stand at the west core edge, and the clock layers can't cross
+# them upright, so the west trunk turns north east of the strips and reaches
+# the hub from the east.
+set strip_right 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "ofe_part"} {
+    set strip_right [expr {max($strip_right, double([[$inst getBBox] xMax]) / $dbu)}]
+  }
+}
+set trunk_step 500.0
+set trunk_y [expr {$root_y + 40.0}]
+set hub_nets {}
+dict for {side sinks} $sides {
+  if {![llength $sinks]} {
+    error "cts: no clock sinks on the $side side"
+  }
+  set hub_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  set hub_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+  set turn_x [expr {max($hub_x, $strip_right + 20.0)}]
+  set waypoints [list [list $root_x $trunk_y] [list $turn_x $trunk_y] [list $turn_x $hub_y] [list $hub_x $hub_y]]
+  set legs {}
+  set length 0.0
+  foreach from [lrange $waypoints 0 end-1] to [lrange $waypoints 1 end] {
+    set leg [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    lappend legs [list $from $to $leg]
+    set length [expr {$length + $leg}]
+  }
+  set steps [expr {max(1, int(ceil($length / $trunk_step)))}]
+  set points {}
+  for {set i 1} {$i < $steps} {incr i} {
+    set along [expr {$length * $i / $steps}]
+    foreach leg $legs {
+      lassign $leg from to leg_length
+      if {$along <= $leg_length} {
+        set fraction [expr {$leg_length > 0 ? $along / $leg_length : 0.0}]
+        lappend points [list \
+          [expr {[lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0])}] \
+          [expr {[lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1])}]]
+        break
+      }
+      set along [expr {$along - $leg_length}]
+    }
+  }
+  set net $clock_input
+  set index 0
+  foreach point $points {
+    set net [clock_buffer clock_trunk_${side}_$index sg13g2_buf_16 {*}$point $net]
+    incr index
+  }
+  set hub_net [clock_buffer clock_hub_$side sg13g2_buf_16 $hub_x $hub_y $net]
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $hub_net
+  }
+  lappend hub_nets [$hub_net getName]
+  puts [format "cts: %s hub at %.0f %.0f um, %d sinks, %d trunk buffers" $side $hub_x $hub_y [llength $sinks] $index]
+}
+
+# Build the trees below the hubs and behind the clock gates and the ring
+# clock multiplexer
+# The builder buffers only the nets that it is given, so every gated net is
+# named. Liberty limits every net to a fanout of 8, clock nets included, so
+# leaf clusters take at most eight sinks, within 60 um as in the partition.
+set tree_nets $hub_nets
+foreach inst [$block getInsts] {
+  foreach output {GCLK X} {
+    set iterm [$inst findITerm $output]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {$output eq "X" && ![string match "u_ring_clock_mux*" [$inst getName]]} {
+      continue
+    }
+    lappend tree_nets [[$iterm getNet] getName]
+  }
+}
+puts "cts: [llength $tree_nets] nets for the builder"
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_16 \
+  -sink_clustering_enable \
+  -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 200 \
+  -apply_ndr none \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+split_clock_fanout 8
 
 # Give the partitions their branch
 # Their clock pins stand in pairs at the east ends of the horizontal channel's
@@ -107,8 +208,9 @@ foreach pair $pairs {
 set head_pin partition_clock_head/A
 estimate_parasitics -placement
 
-# Balance the gated branches and the strips against the top's registers
+# Balance the gated branches and the strips within each hub, then the hubs
 balance_branches $slow {ofe_part}
+balance_leaves $slow {ofe_part}
 
 # Mean of the middle of a set of latencies at the slow corner, in ns
 proc middle_latency {pins} {
@@ -150,16 +252,23 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     break
   }
   if {$gap > 0} {
-    set load [sta::sta_to_db_pin [get_pins [lindex $tree_loads 0]]]
-    set box [[$load getInst] getBBox]
-    delay_pins [get_pins $tree_loads] $count sg13g2_buf_4 \
-      [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+    set tree_loads {}
+    foreach iterm [$clock_input getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "partition_clock_head"} {
+        lappend tree_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    delay_pins [get_pins $tree_loads] $count sg13g2_buf_4 [list $root_x $trunk_y]
   } else {
     delay_pins [get_pins $head_pin] $count sg13g2_buf_4 [list $root_x $channel_y]
   }
 }
 
-# Legalize the tree
+# Legalize the tree, then buffer the clock pins that legalizing left with a
+# slow edge, and legalize again
+adopt_into_fences $block
+detailed_placement
+repair_clock_slew $slow 0.4
 adopt_into_fences $block
 detailed_placement
 estimate_parasitics -placement

@@ -166,6 +166,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The top's own registers of each partition's bus handshake (valid out,
+# credit and open flags in) join the bus stage of that partition's band.
+# Left free, they stood at the partitions' pins and in the bands, away from
+# both clock hubs (r12).
+set band_of_partition {0 bus_north 1 bus_north 2 bus_south 3 bus_south}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(part_pw_valid|part_pt_valid|pw_open|pt_credit)\\\[(\d+)\\\]} $name -> register index]} {
+    dict set fence_of $inst [dict get $band_of_partition $index]
+  }
+}
 dict for {gate fence} $fence_of {
   set gate_clock [$gate findITerm GCLK]
   if {$gate_clock ne "NULL" && [$gate_clock getNet] ne "NULL"} {
@@ -267,15 +278,19 @@ foreach inst [$block getInsts] {
 }
 
 # Make the fences
-# The west units fill the corridor and the strips' pin channels. The bus stages
-# lie in their bands just outside the partitions' halos. The collector lies in
-# the east column beside the vector pins.
+# The west units fill the corridor and the strips' pin channels. Each bus
+# stage lies at the west end of its band, between the west units and the
+# cluster, so that its input wires from the steering stay west of the cluster
+# and its output wires run along the band to the partitions' bus pins. Spread
+# along the band, the stage drew its input wires diagonally over the
+# partitions, and their buffers were legalized into the channels (r09).
 set west_right [expr {$core_left + $strip_width + 100.0}]
-set bus_depth 60.0
+set bus_depth 120.0
+set bus_left [expr {$west_right + 20.0}]
 set fence_boxes [list \
   west_units [list $core_left $core_bottom $west_right $core_top] \
-  bus_north [list $cluster_left [expr {$cluster_top + $halo}] $cluster_right [expr {$cluster_top + $halo + $bus_depth}]] \
-  bus_south [list $cluster_left [expr {$cluster_bottom - $halo - $bus_depth}] $cluster_right [expr {$cluster_bottom - $halo}]] \
+  bus_north [list $bus_left [expr {$cluster_top + $halo}] $cluster_left [expr {$cluster_top + $halo + $bus_depth}]] \
+  bus_south [list $bus_left [expr {$cluster_bottom - $halo - $bus_depth}] $cluster_left [expr {$cluster_bottom - $halo}]] \
   collector [list [expr {$cluster_right + $halo}] [expr {$channel_middle - 400.0}] $core_right [expr {$channel_middle + 400.0}]]]
 foreach {fence box} $fence_boxes {
   set region [odb::dbRegion_create $block $fence]

@@ -10,8 +10,15 @@ set dbu [$block getDbUnitsPerMicron]
 # The buffers that timing-driven placement tries are dropped, since it places
 # them without regard to the fences, and one vector bit ran through the west
 # fence on its way east. repair_design buffers the placed netlist instead.
+# The core reset net is held out of the placer's trial buffering, which
+# stopped on it with RSZ-2008 (no wire step options) once the bus handshake
+# registers stood in the bus stages' fences (r12); repair_design buffers it
+# after placement.
 set density 0.60
+set reset_net [get_nets -of_objects [get_pins u_core_reset.u_bypass/X]]
+set_dont_touch $reset_net
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
+unset_dont_touch $reset_net
 write_db [file join $out_dir global_place.odb]
 report_stage global_place
 
