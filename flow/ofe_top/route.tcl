@@ -43,16 +43,8 @@ foreach net [sta::find_all_clk_nets] {
 set_routing_layers -clock Metal4-Metal5
 puts "route: $trunks clock trunk nets"
 
-# Derate the routing layers
-# Metal2 carries the cells' pin access. The vectors and the bus copies run
-# along the channels on Metal3 and Metal5 beside the partitions' halos.
-proc derate_layers {} {
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.3
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
-  set_global_routing_layer_adjustment TopMetal1-TopMetal2 0.0
-}
-derate_layers
+# Derate the routing layers before every global route
+source flow/ofe_top/derates.tcl
 
 # Route globally
 pin_access
