@@ -184,17 +184,30 @@ dict for {name net} $touched {
   }
 }
 
+# Remove every clock net's wiring too, so that the detailed router routes the
+# clock nets afresh with their rule, as in the routing stage
+# With the rule on and the routing stage's clock wiring left in place, the
+# router left 87 clock nets in pieces, with minimum-area misses on Metal4 and
+# Metal5 (sign-off's routing and LVS checks, r12), which its own count of
+# violations and this stage's count of unwired nets did not show (as in r08).
+set clock_rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr clock_rewired
+  }
+}
+puts "repair: wiring of $clock_rewired clock nets removed"
+
 # Take the non-default rule off every net but the clock nets before the
 # detailed router
 # The detailed router rewrites every net's wiring. With the rule off the clock
 # nets too, it routed every trunk again at single width (611 of 727 trunk nets
-# in r11). With the rule kept on the clock nets, and the untouched nets' guides
-# kept as above, the trunks come out at double width and the router leaves no
-# violation and no open net (r12). The earlier run with the rule on, which
-# left 88 clock nets open (r08), differed in routing globally by increments
-# rather than in full; which difference mattered was not isolated. Holding
-# the clock nets out of the router as special nets was also tried (r12): the
-# router then crashed while writing the pins' access points.
+# in r11). With the rule kept on the clock nets and their wiring removed above,
+# the trunks come out at double width and sign-off's routing and LVS checks
+# pass (trial r12). Holding the clock nets out of the router as special nets
+# was also tried (r12): the router then crashed while writing the pins' access
+# points.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL

@@ -43,6 +43,15 @@ foreach net [sta::find_all_clk_nets] {
 set_routing_layers -clock Metal4-Metal5
 puts "route: $trunks clock trunk nets"
 
+# Open the fences to other cells
+# The antenna repair legalizes its diodes itself, without taking them into
+# the fence beside their gate, and a diode for a gate deep in the west units'
+# fence found no site (DPL-0036, r12). From here on a fence still holds its
+# own cells, and new cells may stand in it.
+foreach region [$block getRegions] {
+  $region setRegionType INCLUSIVE
+}
+
 # Derate the routing layers before every global route
 source flow/ofe_top/derates.tcl
 
