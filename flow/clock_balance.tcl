@@ -134,7 +134,7 @@ proc balance_leaves {corner skip {tolerance 0.15} {stage_delay 0.17}} {
       set sink [sta::sta_to_db_pin $pin]
       set net [$sink getNet]
       set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      if {$driver eq "NULL"} {
         continue
       }
       set latency [expr {1e9 * [dict get $times $corner]}]

@@ -210,7 +210,11 @@ estimate_parasitics -placement
 
 # Balance the gated branches and the strips within each hub, then the hubs
 balance_branches $slow {ofe_part}
-balance_leaves $slow {ofe_part}
+# The leaves are brought within 0.05 ns and a stage of the latest sink, since
+# sign-off holds the registers on port paths to 500 ps of the mean arrival,
+# and a tolerance of 0.15 ns left a window input register 0.58 ns early after
+# global routing (r12).
+balance_leaves $slow {ofe_part} 0.05
 
 # Mean of the middle of a set of latencies at the slow corner, in ns
 proc middle_latency {pins} {

@@ -43,14 +43,24 @@ foreach net [sta::find_all_clk_nets] {
 set_routing_layers -clock Metal4-Metal5
 puts "route: $trunks clock trunk nets"
 
-# Open the fences to other cells
+# Take the fences down
 # The antenna repair legalizes its diodes itself, without taking them into
-# the fence beside their gate, and a diode for a gate deep in the west units'
-# fence found no site (DPL-0036, r12). From here on a fence still holds its
-# own cells, and new cells may stand in it.
-foreach region [$block getRegions] {
-  $region setRegionType INCLUSIVE
+# the fence beside their gate, and the legalizer kept a diode for a clock net
+# deep in the west units' fence out of it even with the fence opened to other
+# cells (DPL-0036, r12). Placement and the tree are done, so the routing and
+# later stages legalize without fences, and cells move only locally.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
 }
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+puts "route: [llength [$block getRegions]] fences and [llength [$block getGroups]] groups left"
 
 # Derate the routing layers before every global route
 source flow/ofe_top/derates.tcl
