@@ -35,3 +35,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by the flow after global placement"
+
+# Clock-domain crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_req", "config_ack", "status", "u_level_ctrl.busy", "u_level_ctrl.core_ready", "u_level_ctrl.set_pending"]
+reason = "four-phase request and acknowledge between the ring and the level control, and the level control's status flags, each bit through a two-stage ofe_sync; the status flags are polled by the ring's reader, so a bit may lag its neighbours by a ring cycle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_commit", "config_clear", "config_set"]
+reason = "the ring holds the commit and clear flags and the set while its request is up; the level control captures them under clock gates enabled by the synchronized request (flags) and by the apply that follows it (set)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset: asserted asynchronously, released through the two-stage synchronizer u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "ring reset: asserted asynchronously, released through the two-stage synchronizer u_ring_reset"
