@@ -6,10 +6,10 @@ ofe_part,core_area_um2,1.69923e+06
 ofe_part,die_area_um2,1.73993e+06
 ofe_part,excepted_endpoints,0
 ofe_part,exceptions,2
-ofe_part,hold_slack_ns,0.103401
+ofe_part,hold_slack_ns,0.102676
 ofe_part,period_ns,8.417
-ofe_part,power_mw,42.9854
-ofe_part,setup_slack_ns,0.331351
+ofe_part,power_mw,42.9981
+ofe_part,setup_slack_ns,0.315617
 ofe_part,synth_cells,34896
 ofe_part,timed_endpoints,26944
-ofe_part,wire_length_um,2.27796e+06
+ofe_part,wire_length_um,2.27902e+06
