@@ -179,6 +179,26 @@ top-repair: $(TOP)/repair.odb
 top-finish: $(TOP)/finish.odb
 top: top-finish
 
+# Top clock checks on the final layout
+TOP_CLOCK_CHECK_IN := $(TOP)/finish.odb $(TOP_COMMON)
+
+$(TOP)/clock_report.ok: scripts/clock_report.tcl $(TOP_CLOCK_CHECK_IN)
+	@echo "ofe_top: clock trunk report"
+	@ODB=$(TOP)/finish.odb REPORT=$(TOP)/clock_report.txt LEVEL=ofe_top OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) scripts/clock_report.tcl \
+	  > $(TOP)/clock_report.log 2>&1 || (grep "^clock_report:" $(TOP)/clock_report.log | tail -20; exit 1)
+	@tail -3 $(TOP)/clock_report.txt
+	@touch $@
+
+$(TOP)/clock_slew_%.ok: scripts/clock_slew.tcl $(TOP_CLOCK_CHECK_IN)
+	@echo "ofe_top: clock slew in mode $* on the extracted layout"
+	@MODE=$* ODB=$(TOP)/finish.odb REPORT=$(TOP)/clock_slew_$*.rpt LEVEL=ofe_top OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) scripts/clock_slew.tcl \
+	  > $(TOP)/clock_slew_$*.log 2>&1 || (grep -v "^\[" $(TOP)/clock_slew_$*.log | tail -8; exit 1)
+	@grep -v "^  " $(TOP)/clock_slew_$*.rpt
+	@touch $@
+
+.PHONY: top-clocks
+top-clocks: $(TOP)/clock_report.ok $(TOP)/clock_slew_func.ok $(TOP)/clock_slew_shift.ok
+
 # Picture of the placed top
 IMAGE_LEFS := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TOP)/ofe_part_route.lef
@@ -201,6 +221,24 @@ floorplan-check: floorplan-check-part floorplan-check-top
 
 clean:
 	rm -rf $(QUAL) $(PART) $(TOP)
+
+# Sign-off of both levels, with the project's own checks
+# Every level is rebuilt to GDS first. Each check runs even when an earlier
+# one fails, and the target fails if any does; sign-off's verdict OPEN
+# (every miss listed in signoff/pending) counts as run, not as passed, in its
+# report.
+.PHONY: signoff
+signoff: all
+	@status=0; \
+	$(MAKE) -k part-clocks || status=1; \
+	$(MAKE) -k top-clocks || status=1; \
+	$(MAKE) flat-timing || status=1; \
+	$(MAKE) scan-part || status=1; \
+	$(MAKE) scan-top || status=1; \
+	$(MAKE) xcheck || status=1; \
+	signoff run signoff/ofe_part.toml || status=1; \
+	signoff run signoff/ofe_top.toml || status=1; \
+	exit $$status
 
 # Continuous integration
 CI_OUT := build/ci
