@@ -106,3 +106,10 @@ Partition repair stage
 
 The third is the repair stage now. The stage's count of unwired nets does
 not see nets in pieces, which let the second variant through to sign-off.
+
+The partition's sign-off run on the adopted repair stage (``signoff run
+signoff/ofe_part.toml --record``, 27 checks passed) failed ``electrical`` on
+five clock-gate enables at 1.003 ns against the 1.0 ns limit at the slow
+corner (r11 had none over). A repair trial with a slew margin of 20% in place
+of 5% left 14 bank data-input pins over their limit instead (1.057 ns against
+0.595 ns), so it was not adopted.
