@@ -113,3 +113,19 @@ five clock-gate enables at 1.003 ns against the 1.0 ns limit at the slow
 corner (r11 had none over). A repair trial with a slew margin of 20% in place
 of 5% left 14 bank data-input pins over their limit instead (1.057 ns against
 0.595 ns), so it was not adopted.
+
+Detailed routing
+----------------
+
+The first route stage with the Metal1 global routes (the flow of commit
+5eceb04, ``make top-route``, eight threads) ran the detailed router with
+Metal1 as the lowest routing layer in the database, yet the router laid no
+wire on Metal1 (its wire-length summary: 0 um on Metal1), so the guides that
+the global router had put on Metal1 beside the channel's east mouth were
+routed on the layers above. Its violations fell 4,497, 3,701, ..., 1,004,
+731 to 667 by the ninth iteration (shorts 59 on Metal2, 125 on Metal3, 169 on
+Metal4, 193 on Metal5, 24 on TopMetal1; spacing 92), and the run was stopped.
+A small test die routed on Metal1 with the same setting, so the cause at the
+top is not known. Passing ``-bottom_routing_layer`` to the router stops it
+(DRT-0509, deprecated in favour of set_routing_layers); that change of
+commit 33ad5fc was taken out again.

@@ -28,13 +28,3 @@ if {[info commands kit_global_route] eq ""} {
   }
 }
 
-# The detailed router starts from Metal2 unless told otherwise, so the top's
-# Metal1 guides were lifted and the channel's east mouth was left with the
-# layers above: 667 violations after nine iterations, shorts on Metal3 to
-# Metal5 (r12). Every detailed route of the top's stages starts from Metal1.
-if {[info commands kit_detailed_route] eq ""} {
-  rename detailed_route kit_detailed_route
-  proc detailed_route {args} {
-    kit_detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 {*}$args
-  }
-}
