@@ -129,3 +129,17 @@ A small test die routed on Metal1 with the same setting, so the cause at the
 top is not known. Passing ``-bottom_routing_layer`` to the router stops it
 (DRT-0509, deprecated in favour of set_routing_layers); that change of
 commit 33ad5fc was taken out again.
+
+The route stage was then run again as committed (``make top-route`` at
+commit 0439174, eight threads), with the same global routes and the same
+first nine iterations, and was let run on. Violations by iteration of its
+first detailed route::
+
+  102766 4497 3701 1219 1004 900 731 674 667 550 139 129 67 37 25 25 8 ... 8
+  6 15 15 5 5 5 5 3 3 16 16 3 3 3 1 1 1 2 2 2 2   (iteration 53 of 64)
+
+At the landing of this session the router was still in its first detailed
+route; the stage's antenna rounds, its extraction and the repair and
+finishing stages had not run, so the top has no routed database on record.
+A trial of the same stage with Metal2 as the lowest layer in global routing
+too stopped in the incremental global route after repair (GRT-0232).
