@@ -136,7 +136,8 @@ first nine iterations, and was let run on. Violations by iteration of its
 first detailed route::
 
   102766 4497 3701 1219 1004 900 731 674 667 550 139 129 67 37 25 25 8 ... 8
-  6 15 15 5 5 5 5 3 3 16 16 3 3 3 1 1 1 2 2 2 2   (iteration 53 of 64)
+  6 15 15 5 5 5 5 3 3 16 16 3 3 3 1 1 1 2 2 2 2 1 1 1 4 4
+  (iteration 59 of 64 at the landing)
 
 At the landing of this session the router was still in its first detailed
 route; the stage's antenna rounds, its extraction and the repair and
