@@ -267,6 +267,11 @@ ci-early:
 xcheck:
 	sh scripts/xcheck.sh
 
+# Equivalence of the window steering with its decode flags
+.PHONY: steer-proof
+steer-proof:
+	sh tests/steer_proof/run.sh
+
 # Scan shift and flat timing on the latest netlist of each level
 # The finishing stage writes the level's final netlist as <level>.v, with its
 # extracted parasitics as <level>_<corner>.spef beside it.

@@ -123,6 +123,19 @@ module ofe_win_steer (
   logic [3:0]  tiles_ahead;
   logic [2:0]  window_credit [4];
 
+  // Decodes of the counts are held in registers of their own, so that
+  // win_tready's next value does not wait on comparators. Each flag equals
+  // its decode at every cycle (checked below).
+  logic        beat_first;
+  logic        beat_penult;
+  logic        beat_final;
+  logic        windows_one;
+  logic        tiles_some;
+  logic [3:0]  credit_one;
+  logic [3:0]  credit_two;
+  logic [3:0]  credit_three;
+  logic [3:0]  credit_full;
+
   // The west-edge input register may hold one beat until its credit comes.
   logic         in_valid;
   logic [1:0]   in_part;
@@ -149,10 +162,10 @@ module ofe_win_steer (
   assign take_run     = accept & !hunt;
   assign take_beat    = take_start | take_run;
   assign beat_part    = hunt ? 2'd0 : window_part;
-  assign last_beat    = (beat == LAST_BEAT);
+  assign last_beat    = beat_final;
   assign window_end   = take_run & last_beat;
-  assign level_end    = window_end & (windows_left == 16'd1);
-  assign window_begin = take_start | (take_run & (beat == 5'd0));
+  assign level_end    = window_end & windows_one;
+  assign window_begin = take_start | (take_run & beat_first);
 
   // send the held beat on when its partition has a staging credit
   logic       move;
@@ -166,12 +179,31 @@ module ofe_win_steer (
     end
   end
 
-  assign move       = in_valid & (credit_held[in_part] != 3'd0);
+  // judge the credits by their flags and the returned credit
+  logic [3:0] held_one;
+  logic [3:0] held_two;
+  logic [3:0] held_three;
+  logic [3:0] leaves;
+  logic [3:0] after_one;
+  logic [3:0] after_two;
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      held_one[part]   = pw_credit[part] ? !credit_full[part] : credit_one[part];
+      held_two[part]   = pw_credit[part] ? credit_one[part] & !credit_full[part] : credit_two[part];
+      held_three[part] = pw_credit[part] ? credit_two[part] & !credit_full[part] : credit_three[part];
+    end
+  end
+
+  assign move       = in_valid & held_one[in_part];
   assign hold_valid = in_valid & !move;
 
   always_comb begin
     for (int part = 0; part < 4; part++) begin
-      credit_after[part] = credit_held[part] - {2'b00, move & (in_part == 2'(part))};
+      leaves[part]       = move & (in_part == 2'(part));
+      credit_after[part] = credit_held[part] - {2'b00, leaves[part]};
+      after_one[part]    = leaves[part] ? held_two[part] : held_one[part];
+      after_two[part]    = leaves[part] ? held_three[part] : held_two[part];
     end
   end
 
@@ -192,19 +224,19 @@ module ofe_win_steer (
   logic       next_ready;
 
   assign following_part   = window_part + 2'd1;
-  assign following_window = (windows_left != 16'd1) & (tiles_ahead != 4'd0);
-  assign room_taken       = credit_after[beat_part] != 3'd0;
-  assign room_held        = !hold_valid | (credit_after[in_part] != 3'd0);
-  assign last_ready_taken = pw_open[window_part] & (credit_after[window_part] >= 3'd2);
-  assign last_ready_held  = pw_open[window_part] & (credit_after[window_part] >= (hold_valid ? 3'd2 : 3'd1));
-  assign ready_same       = room_held & ((beat != 5'd0) | (tiles_ahead != 4'd0)) & (!last_beat | last_ready_held);
-  assign ready_following  = room_taken & (last_beat ? following_window : ((beat != 5'd27) | last_ready_taken));
+  assign following_window = !windows_one & tiles_some;
+  assign room_taken       = after_one[beat_part];
+  assign room_held        = !hold_valid | after_one[in_part];
+  assign last_ready_taken = pw_open[window_part] & after_two[window_part];
+  assign last_ready_held  = pw_open[window_part] & (hold_valid ? after_two[window_part] : after_one[window_part]);
+  assign ready_same       = room_held & (!beat_first | tiles_some) & (!last_beat | last_ready_held);
+  assign ready_following  = room_taken & (last_beat ? following_window : (!beat_penult | last_ready_taken));
   assign ready_started    = room_taken;
 
   // While hunting for a level that is not ready, win_tready rises only for
   // a beat already seen waiting, so that a win_tuser beat is never taken
   // early. Discarding then takes two cycles a beat.
-  assign level_ready = level_open & (tiles_ahead != 4'd0) & room_held;
+  assign level_ready = level_open & tiles_some & room_held;
   assign ready_peek  = win_tvalid & (!win_tuser | level_ready);
 
   always_comb begin
@@ -228,10 +260,13 @@ module ofe_win_steer (
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       windows_left <= 16'd0;
+      windows_one  <= 1'b0;
     end else if (take_start) begin
       windows_left <= level_tiles;
+      windows_one  <= (level_tiles == 16'd1);
     end else begin
       windows_left <= windows_left - 16'd1;
+      windows_one  <= (windows_left == 16'd2);
     end
   end
 
@@ -241,28 +276,52 @@ module ofe_win_steer (
       level_open  <= 1'b0;
       beat        <= 5'd0;
       window_part <= 2'd0;
-      tiles_ahead   <= 4'd0;
+      tiles_ahead <= 4'd0;
       win_tready  <= 1'b0;
+      beat_first  <= 1'b1;
+      beat_penult <= 1'b0;
+      beat_final  <= 1'b0;
+      tiles_some  <= 1'b0;
       for (int part = 0; part < 4; part++) begin
         window_credit[part] <= 3'd4;
+        credit_one[part]    <= 1'b1;
+        credit_two[part]    <= 1'b1;
+        credit_three[part]  <= 1'b1;
+        credit_full[part]   <= 1'b0;
       end
     end else begin
       hunt       <= hunt ? !take_start : level_end;
       level_open <= level_start | (level_open & !level_end);
       if (take_start) begin
         beat        <= 5'd1;
+        beat_first  <= 1'b0;
+        beat_penult <= 1'b0;
+        beat_final  <= 1'b0;
         window_part <= 2'd0;
       end else if (take_run) begin
         beat        <= last_beat ? 5'd0 : beat + 5'd1;
+        beat_first  <= last_beat | (beat == 5'd31);
+        beat_penult <= !last_beat & (beat == LAST_BEAT - 5'd2);
+        beat_final  <= !last_beat & beat_penult;
         window_part <= last_beat ? following_part : window_part;
       end
       if (level_start) begin
         tiles_ahead <= 4'd0;
+        tiles_some  <= 1'b0;
       end else begin
         tiles_ahead <= tiles_ahead + {3'b000, tile_done} - {3'b000, window_begin};
+        if (tile_done & !window_begin) begin
+          tiles_some <= (tiles_ahead != 4'd15);
+        end else if (window_begin & !tile_done) begin
+          tiles_some <= (tiles_ahead != 4'd1);
+        end
       end
       for (int part = 0; part < 4; part++) begin
         window_credit[part] <= credit_after[part];
+        credit_one[part]    <= (credit_after[part] != 3'd0);
+        credit_two[part]    <= (credit_after[part] >= 3'd2);
+        credit_three[part]  <= (credit_after[part] >= 3'd3);
+        credit_full[part]   <= (credit_after[part] == 3'd7);
       end
       win_tready <= next_ready;
     end
@@ -358,6 +417,15 @@ module ofe_win_steer (
         else $error("window begun before its tile was sent");
       assert (!(tile_begin & (tile_credit_held[tile_part] == 2'd0)))
         else $error("tile sent without a tile buffer");
+      assert ({beat_first, beat_penult, beat_final} == {beat == 5'd0, beat == LAST_BEAT - 5'd1, beat == LAST_BEAT})
+        else $error("beat flags differ from the beat count");
+      assert ((windows_one == (windows_left == 16'd1)) & (tiles_some == (tiles_ahead != 4'd0)))
+        else $error("window or tile flag differs from its count");
+      for (int part = 0; part < 4; part++) begin
+        assert ({credit_one[part], credit_two[part], credit_three[part], credit_full[part]}
+                == {window_credit[part] != 3'd0, window_credit[part] >= 3'd2, window_credit[part] >= 3'd3, window_credit[part] == 3'd7})
+          else $error("credit flags differ from the credit count");
+      end
     end
   end
 
