@@ -209,7 +209,10 @@ proc split_clock_fanout {limit} {
 
 # Buffer the clock pins whose slew is over a limit at a corner
 # Legalizing the tree can leave a leaf buffer far from some of its sinks. The
-# pins of each net that are over the limit get an sg13g2_buf_8 at their middle.
+# pins of each net that are over the limit get an sg13g2_buf_8 at their middle,
+# and a second one halfway when their middle is more than clock_slew_span um
+# from the driver.
+set clock_slew_span 400
 proc repair_clock_slew {corner limit} {
   global dbu
   estimate_parasitics -placement
@@ -223,13 +226,32 @@ proc repair_clock_slew {corner limit} {
       dict lappend over [[$db_pin getNet] getName] $pin
     }
   }
+  set halfway 0
   dict for {name pins} $over {
     set points [lmap pin $pins {[sta::sta_to_db_pin $pin] getAvgXY}]
     set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] / double($dbu)}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / [llength $points] / double($dbu)}]
+    set driver [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput]
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
       -location [list $x $y] -buffer_name clock_slew_buffer -net_name clock_slew]]
     [[$buffer findITerm X] getNet] setSigType CLOCK
+
+    # Drive a far buffer from halfway
+    # The global routes of such a wire came out about twice as slow as the
+    # placement estimate.
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set driver_x [expr {$driver_x / double($dbu)}]
+    set driver_y [expr {$driver_y / double($dbu)}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $::clock_slew_span} {
+      set middle [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_8 \
+        -load_pins [get_pins [$buffer getName]/A] -location [list [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]] \
+        -buffer_name clock_slew_buffer -net_name clock_slew]]
+      [[$middle findITerm X] getNet] setSigType CLOCK
+      incr halfway
+    }
   }
-  puts "clock balance: [dict size $over] clock nets buffered for slew over $limit ns at $corner"
+  puts "clock balance: [dict size $over] clock nets buffered for slew over $limit ns at $corner, $halfway of them also halfway"
 }

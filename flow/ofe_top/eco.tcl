@@ -1,0 +1,114 @@
+# ofe_top ECO on the repaired layout
+
+set ::env(CORNERS) "slow_1p08V_125C fast_1p32V_m40C"
+set ::clock_tree_built 1
+set design_input $::env(OUT_DIR)/repair.odb
+source flow/setup.tcl
+source flow/ofe_part/timing.tcl
+source flow/ofe_top/derates.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the parasitics that the repair stage extracted
+foreach corner $corners {
+  read_spef -corner $corner [file join $out_dir repair_$corner.spef]
+}
+
+# Start the incremental global route ahead of any edit
+set_routing_layers -clock Metal4-Metal5
+global_route -start_incremental
+
+# Delay the data pins that hold repair left short
+# repair_timing -hold inserts nothing for an endpoint whose driver also feeds
+# a path with little setup slack (RSZ-0064 at the top's global route, 62
+# endpoints in r13). Each endpoint still short gets a delay cell at its own
+# pin, where the pin's setup slack can take the cell.
+set hold_margin 0.03
+set delay_cell sg13g2_dlygate4sd3_1
+set short {}
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {![dict exists $short $name]} {
+      dict set short $name [get_property $path slack]
+    }
+  }
+}
+set delayed {}
+set skipped {}
+dict for {name slack} $short {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "input" || [get_property $pin slack_max] < 1.5} {
+    lappend skipped $name
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_eco -net_name hold_eco
+  dict set delayed $name $slack
+}
+puts "eco: [dict size $delayed] hold endpoints delayed, [llength $skipped] left for lack of setup slack or for being ports"
+foreach name $skipped {
+  puts "eco: left $name"
+}
+
+# Legalize the new cells only
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[string match "hold_eco*" [$inst getName]]} {
+    lappend new_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $new_cells] > 0} {
+  detailed_placement
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the new cells' nets again
+set touched {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+global_connect
+puts "eco: [dict size $touched] nets to route again"
+set drc_report [file join $out_dir eco_drc.rpt]
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+} else {
+  close [open $drc_report w]
+}
+
+# Count what the router left
+set channel [open $drc_report]
+set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
+close $channel
+puts "eco: $violations router violations"
+
+# Save, extract and report
+write_db [file join $out_dir eco.odb]
+extract_corners eco
+report_stage eco
+report_stage_timing eco
+set channel [open [file join $out_dir eco.rpt] a]
+puts $channel "router_violations $violations"
+puts $channel "hold_delay_cells [dict size $delayed]"
+close $channel
