@@ -250,9 +250,9 @@ CI_OUT := build/ci
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	@echo "ci: bench and mutants at both levels"
-	signoff run signoff/ofe_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/ofe_top_function
-	signoff run signoff/ofe_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/ofe_part_function
+	@echo "ci: bench, coverage and mutants at both levels"
+	signoff run signoff/ofe_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ofe_top_function
+	signoff run signoff/ofe_part.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ofe_part_function
 
 ci-flow:
 	@echo "ci: partition flow through placement, and its floorplan check"

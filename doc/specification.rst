@@ -845,8 +845,8 @@ its valid is low. With ``+skip_reset`` the same run fails in its first cycle.
 Results
 -------
 
-These results are from the RTL of commit aba1440 with the testbench as it now
-stands.
+These results are from the frozen RTL (commit f12cd6f, see `RTL freeze`_)
+with the testbench as it now stands.
 
 .. list-table::
    :header-rows: 1
@@ -859,8 +859,8 @@ stands.
      - all pass, tile interval 66.46, latency 272
      - all pass, through the four instances in the top
    * - line and branch coverage
-     - 100% of 829 lines, 100% of 257 branches
-     - 100% of 327 lines, 100% of 96 branches
+     - 100% of 879 lines, 100% of 278 branches
+     - 100% of 335 lines, 100% of 100 branches
    * - mutants, all modules
      - 30 of 30 caught
      - 30 of 30 caught (29 without the partition bench)
@@ -881,3 +881,14 @@ drives window beats from the first cycle after a reset and catches it. It
 checks every vector against the reference model and requires a fixed 267
 cycles from a last beat at ``pw_`` to ``pv_valid``. Note that sign-off does not
 count an extra bench at a release, where the partition's figure is 29 of 30.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f12cd6f. Its last change holds the window
+steering's credit, beat, window and tile decodes in registers beside their
+counts, because the credit path into ``win_tready`` missed setup by 0.546 ns
+after the top's global routing in run r12. ``make steer-proof`` shows by
+induction that the steering's outputs and state are those of the previous
+RTL. From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit, and coverage is part of CI.
