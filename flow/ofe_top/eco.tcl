@@ -18,6 +18,53 @@ foreach corner $corners {
 set_routing_layers -clock Metal4-Metal5
 global_route -start_incremental
 
+# Size up the drivers of nets over the slew target
+# The repair stage times the nets that its resizer creates without wire
+# (EST-0027), so such a net can come out slow once routed. With the extracted
+# parasitics read here, each driver of a signal net over the target at the slow
+# corner takes the next larger drive of its function until the net is under.
+proc net_slew {net corner} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [pin_slew [sta::find_pin [$iterm getName]] $corner])}]
+  }
+  return $worst
+}
+set slew_target 0.95
+set slow_corner [lindex $corners 0]
+set resized {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set slew [net_slew $net $slow_corner]
+  if {$slew <= $slew_target} {
+    continue
+  }
+  set inst [[$net getFirstOutput] getInst]
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $cell -> function size]} {
+    puts [format "eco: %s at %.3f ns, driven by %s, not sized" [$net getName] $slew $cell]
+    continue
+  }
+  set new_slew $slew
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [llength [get_lib_cells -quiet */${function}_$larger]] > 0} {
+      replace_cell [sta::find_instance [$inst getName]] ${function}_$larger
+      set new_slew [net_slew $net $slow_corner]
+      if {$new_slew <= $slew_target} {
+        break
+      }
+    }
+  }
+  puts [format "eco: %s from %.3f to %.3f ns, %s from %s to %s" [$net getName] $slew $new_slew \
+    [$inst getName] $cell [[$inst getMaster] getName]]
+  if {[[$inst getMaster] getName] ne $cell} {
+    dict set resized [$inst getName] $inst
+  }
+}
+puts "eco: [dict size $resized] drivers sized up for slew over $slew_target ns"
+
 # Delay the data pins that hold repair left short
 # repair_timing -hold inserts nothing for an endpoint whose driver also feeds
 # a path with little setup slack (RSZ-0064 at the top's global route, 62
@@ -53,11 +100,11 @@ foreach name $skipped {
   puts "eco: left $name"
 }
 
-# Legalize the new cells only
+# Legalize the new and resized cells only
 set new_cells {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match "hold_eco*" [$inst getName]]} {
+  if {[string match "hold_eco*" [$inst getName]] || [dict exists $resized [$inst getName]]} {
     lappend new_cells $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -72,7 +119,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route the new cells' nets again
+# Route the nets of the new and resized cells again
 set touched {}
 foreach inst $new_cells {
   foreach iterm [$inst getITerms] {
@@ -111,4 +158,5 @@ report_stage_timing eco
 set channel [open [file join $out_dir eco.rpt] a]
 puts $channel "router_violations $violations"
 puts $channel "hold_delay_cells [dict size $delayed]"
+puts $channel "slew_resized_cells [dict size $resized]"
 close $channel
