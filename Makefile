@@ -166,17 +166,15 @@ $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb flow/ofe_top/pdn.tcl))
 $(eval $(call top_stage,place,$(TOP)/pdn.odb flow/ofe_top/place.tcl flow/ofe_top/fences.tcl flow/scan_stitch.tcl))
 $(eval $(call top_stage,cts,$(TOP)/place.odb flow/ofe_top/cts.tcl flow/ofe_top/fences.tcl flow/clock_balance.tcl flow/ofe_part/timing.tcl $(PART)/finish.rpt))
 $(eval $(call top_stage,route,$(TOP)/cts.odb flow/ofe_top/route.tcl flow/ofe_top/derates.tcl flow/ofe_top/fences.tcl flow/ofe_part/timing.tcl))
-$(eval $(call top_stage,repair,$(TOP)/route.odb flow/ofe_top/repair.tcl flow/ofe_top/derates.tcl flow/ofe_part/repair.tcl flow/ofe_top/fences.tcl flow/ofe_part/timing.tcl))
-$(eval $(call top_stage,eco,$(TOP)/repair.odb flow/ofe_top/eco.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl))
+$(eval $(call top_stage,eco,$(TOP)/route.odb flow/ofe_top/eco.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl))
 $(eval $(call top_stage,finish,$(TOP)/eco.odb flow/ofe_top/finish.tcl flow/ofe_part/timing.tcl flow/stream.py flow/picture.py $(PART)/ofe_part.gds))
 
-.PHONY: top-floorplan top-pdn top-place top-cts top-route top-repair top-eco top-finish top top-image floorplan-check floorplan-check-part floorplan-check-top
+.PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-finish top top-image floorplan-check floorplan-check-part floorplan-check-top
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
-top-repair: $(TOP)/repair.odb
 top-eco: $(TOP)/eco.odb
 top-finish: $(TOP)/finish.odb
 top: top-finish

@@ -1,17 +1,31 @@
-# ofe_top ECO on the repaired layout
+# ofe_top ECO on the routed layout
 
 set ::env(CORNERS) "slow_1p08V_125C fast_1p32V_m40C"
 set ::clock_tree_built 1
-set design_input $::env(OUT_DIR)/repair.odb
+set design_input $::env(OUT_DIR)/route.odb
 source flow/setup.tcl
 source flow/ofe_part/timing.tcl
 source flow/ofe_top/derates.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read the parasitics that the repair stage extracted
+# Read the parasitics that the routing stage extracted
+# The top has no repair stage of its own. The partition's repair stage
+# reroutes every clock net and all nets that it touches, which at the top
+# took as long as the routing stage; here only the edited nets are routed
+# again.
 foreach corner $corners {
-  read_spef -corner $corner [file join $out_dir repair_$corner.spef]
+  read_spef -corner $corner [file join $out_dir route_$corner.spef]
+}
+
+# Record each cell's place and size, and each net's pin count
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins {}
+foreach net [$block getNets] {
+  dict set pins [$net getName] [llength [$net getITerms]]
 }
 
 # Start the incremental global route ahead of any edit
@@ -19,9 +33,9 @@ set_routing_layers -clock Metal4-Metal5
 global_route -start_incremental
 
 # Size up the drivers of nets over the slew target
-# The repair stage times the nets that its resizer creates without wire
-# (EST-0027), so such a net can come out slow once routed. With the extracted
-# parasitics read here, each driver of a signal net over the target at the slow
+# The resizer times the nets that it creates without wire (EST-0027), so
+# such a net can come out slow once routed. With the extracted parasitics read
+# here, each driver of a signal net over the target at the slow
 # corner takes the next larger drive of its function until the net is under.
 proc net_slew {net corner} {
   set worst 0.0
@@ -65,6 +79,10 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $resized] drivers sized up for slew over $slew_target ns"
 
+# Size up the cells of paths that miss setup
+# Only sizing is allowed, so that no net without parasitics is made.
+repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap" -max_passes 20
+
 # Delay the data pins that hold repair left short
 # repair_timing -hold inserts nothing for an endpoint whose driver also feeds
 # a path with little setup slack (RSZ-0064 at the top's global route, 62
@@ -104,13 +122,15 @@ foreach name $skipped {
 set new_cells {}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[string match "hold_eco*" [$inst getName]] || [dict exists $resized [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} {
     lappend new_cells $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "eco: [llength $new_cells] new or resized cells" 
 if {[llength $new_cells] > 0} {
   detailed_placement
 }
@@ -119,14 +139,24 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Route the nets of the new and resized cells again
+# Route the nets of the new, moved and resized cells again
 set touched {}
-foreach inst $new_cells {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $pins $name] && [dict get $pins $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
@@ -159,4 +189,5 @@ set channel [open [file join $out_dir eco.rpt] a]
 puts $channel "router_violations $violations"
 puts $channel "hold_delay_cells [dict size $delayed]"
 puts $channel "slew_resized_cells [dict size $resized]"
+puts $channel "new_or_resized_cells [llength $new_cells]"
 close $channel
