@@ -159,6 +159,19 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+
+# Route the nets that the routing stage left in violation again too
+set channel [open [file join $out_dir route_drc.rpt]]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+      break
+    }
+  }
+}
+close $channel
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -169,7 +182,9 @@ global_connect
 puts "eco: [dict size $touched] nets to route again"
 set drc_report [file join $out_dir eco_drc.rpt]
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  # The routing stage's router kept two shorts through its last 30
+  # iterations in r13, so this route stops sooner.
+  detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
 } else {
   close [open $drc_report w]
 }
