@@ -88,6 +88,57 @@ puts "repair: $pin_buffers buffers at memory pins"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
 
+# Size up the buffers on the nets that the repair made
+# The resizer sees no wire on a net that it creates or splits, since only the
+# routed nets have parasitics (EST-0027), and a fanout buffer that it put on the
+# SAD columns' clock-gate enables reached 1.01 ns once routed. These nets are
+# estimated from placement, and a buffer whose net is over 0.9 ns at the slow
+# corner is sized up until the net is under.
+proc net_slew {net corner} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [pin_slew [sta::find_pin [$iterm getName]] $corner])}]
+  }
+  return $worst
+}
+estimate_parasitics -placement
+set slow_corner [lindex $corners 0]
+set slew_target 0.9
+set sized 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $pins $name] && [dict get $pins $name] == [llength [$net getITerms]]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set slew [net_slew $net $slow_corner]
+  if {$slew <= $slew_target} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set cell [[$driver getMaster] getName]
+  if {![regexp {^sg13g2_buf_([0-9]+)$} $cell -> size]} {
+    puts [format "repair: %s at %.3f ns, driven by %s, not sized" $name $slew $cell]
+    continue
+  }
+  set new_slew $slew
+  foreach larger {2 4 8 16} {
+    if {$larger > $size} {
+      replace_cell [get_cells [$driver getName]] sg13g2_buf_$larger
+      set new_slew [net_slew $net $slow_corner]
+      if {$new_slew <= $slew_target} {
+        break
+      }
+    }
+  }
+  puts [format "repair: %s from %.3f to %.3f ns, %s from %s to %s" $name $slew $new_slew \
+    [$driver getName] $cell [[$driver getMaster] getName]]
+  incr sized
+}
+puts "repair: $sized buffers sized up on new nets"
+
 # Legalize the new and resized cells only
 # Every other cell is locked meanwhile, so that the clock tree and the routed
 # nets around the repair keep their wiring.
