@@ -772,10 +772,15 @@ new one. A stage reruns when the content of its inputs changes.
      - Builds the tree with its trunks on Metal4 and Metal5 at double width.
    * - routing
      - Routes globally and in detail, and repairs antennas.
+   * - repair (partition)
+     - Repairs slew, load, setup and hold on the extracted parasitics and
+       routes the touched nets and the clock nets again.
+   * - eco (top)
+     - On the routing stage's extracted parasitics, sizes drivers of slow
+       nets and cells of paths that miss setup, adds delay cells where hold
+       is short, and routes the touched nets again.
    * - finishing
      - Extracts parasitics and writes the hand-off views.
-   * - ECO
-     - Applies changes as a script on the frozen database.
 
 ``ofe_part`` is built first. It gives the top its LEF, one Liberty view for each
 corner (each written by a separate OpenROAD run) and its GDS. The top is then
