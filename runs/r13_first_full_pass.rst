@@ -125,8 +125,10 @@ strips::
 The router again laid no wire on Metal1 (total 5,454,191 um: Metal2
 1,087,718, Metal3 2,151,965, Metal4 1,029,772, Metal5 1,077,954, TopMetal1
 87,564, TopMetal2 19,215). The antenna check then found 409 violations; 502
-diodes went in and the router ran again from 1,220 violations, reaching 8 by
-its 50th iteration at the landing. The stage may run up to three such
+diodes went in and the router ran again from 1,220 violations and ended its
+64 iterations at 8 (02:48 to 04:35). The antenna check then found 38
+violations, and a third detailed route was running at the landing (88
+violations in its third iteration). The stage runs at most three such
 rounds.
 
 Because each of those routes takes over an hour here, the top no longer has a
