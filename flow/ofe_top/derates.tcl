@@ -17,9 +17,8 @@ proc derate_layers {} {
   set_global_routing_layer_adjustment TopMetal1-TopMetal2 0.0
 }
 
-# Every global route of the top's stages takes these derates, also in the
-# repair stage that the top shares with the partition, which sets the
-# partition's own
+# Every global route of the top's stages (routing and eco) takes these
+# derates
 if {[info commands kit_global_route] eq ""} {
   rename global_route kit_global_route
   proc global_route {args} {

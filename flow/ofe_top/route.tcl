@@ -88,8 +88,13 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.05
 legalize_incremental
 
-# Repair antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Repair antennas on the global routes, by diodes only
+# In r13 this step reported 464 violations and cleared them with 554 layer
+# jumpers on the global routes and 33 diodes, yet the detailed router then
+# left 409 nets over the antenna limit: the jumpers did not survive detailed
+# routing, and each later repair round cost another detailed route of 40 to
+# 100 minutes. A diode stays on its net whatever the router does.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
 adopt_into_fences $block
 check_placement -verbose
 global_connect
@@ -101,12 +106,17 @@ report_stage_timing global_route
 
 # Route in detail, then repair the antennas that the router left and route
 # again
+# The router's iterations are capped: in r13 the first detailed route was down
+# to 2 violations (two TopMetal1 shorts) by its 33rd iteration and spent its
+# last 31 iterations, about 45 minutes, without removing them. What the
+# router leaves goes to the eco stage, which reroutes the nets named in the
+# router's report.
 set drc_report [file join $out_dir route_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1
+for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   global_connect
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
 }
 check_antennas -report_file [file join $out_dir route_antennas.rpt]
 
