@@ -122,24 +122,28 @@ $(eval $(call part_abstract,fast_1p32V_m40C,0,))
 part-abstract: $(PART)/ofe_part.lef $(foreach corner,$(CORNERS),$(PART)/ofe_part_$(corner).lib)
 part: part-abstract
 
+# Clock checks on a level's final layout: $(1) is the level, $(2) its build
+# folder, $(3) its environment and $(4) what else the checks read
+# The reports stay beside their pass marks, so that a failing check can be read
+define clock_checks
+$(2)/clock_report.ok: scripts/clock_report.tcl $(2)/finish.odb $(4)
+	@echo "$(1): clock trunk report"
+	@ODB=$(2)/finish.odb REPORT=$(2)/clock_report.txt LEVEL=$(1) OUT_DIR=$(2) $(3) $$(OPENROAD) scripts/clock_report.tcl \
+	  > $(2)/clock_report.log 2>&1 || (grep "^clock_report:" $(2)/clock_report.log | tail -20; exit 1)
+	@tail -3 $(2)/clock_report.txt
+	@touch $$@
+
+$(2)/clock_slew_%.ok: scripts/clock_slew.tcl $(2)/finish.odb $(4)
+	@echo "$(1): clock slew in mode $$* on the extracted layout"
+	@MODE=$$* ODB=$(2)/finish.odb REPORT=$(2)/clock_slew_$$*.rpt LEVEL=$(1) OUT_DIR=$(2) $(3) $$(OPENROAD) scripts/clock_slew.tcl \
+	  > $(2)/clock_slew_$$*.log 2>&1 || (grep -v "^\[" $(2)/clock_slew_$$*.log | tail -8; exit 1)
+	@grep -v "^  " $(2)/clock_slew_$$*.rpt
+	@touch $$@
+endef
+
 # Partition clock checks on the final layout
 .PHONY: part-cts part-route part-repair part-finish part-clocks
-CLOCK_CHECK_IN := $(PART)/finish.odb $(PART_COMMON)
-
-# The reports stay beside their pass marks, so that a failing check can be read
-$(PART)/clock_report.ok: scripts/clock_report.tcl $(CLOCK_CHECK_IN)
-	@echo "ofe_part: clock trunk report"
-	@ODB=$(PART)/finish.odb REPORT=$(PART)/clock_report.txt LEVEL=ofe_part OUT_DIR=$(PART) $(FLOW_ENV) $(OPENROAD) scripts/clock_report.tcl \
-	  > $(PART)/clock_report.log 2>&1 || (grep "^clock_report:" $(PART)/clock_report.log; exit 1)
-	@tail -3 $(PART)/clock_report.txt
-	@touch $@
-
-$(PART)/clock_slew_%.ok: scripts/clock_slew.tcl $(CLOCK_CHECK_IN)
-	@echo "ofe_part: clock slew in mode $* on the extracted layout"
-	@MODE=$* ODB=$(PART)/finish.odb REPORT=$(PART)/clock_slew_$*.rpt LEVEL=ofe_part OUT_DIR=$(PART) $(FLOW_ENV) $(OPENROAD) scripts/clock_slew.tcl \
-	  > $(PART)/clock_slew_$*.log 2>&1 || (grep -v "^\[" $(PART)/clock_slew_$*.log | tail -8; exit 1)
-	@grep -v "^  " $(PART)/clock_slew_$*.rpt
-	@touch $@
+$(eval $(call clock_checks,ofe_part,$(PART),$(FLOW_ENV),$(PART_COMMON)))
 
 part-clocks: $(PART)/clock_report.ok $(PART)/clock_slew_func.ok $(PART)/clock_slew_shift.ok
 
@@ -180,21 +184,7 @@ top-finish: $(TOP)/finish.odb
 top: top-finish
 
 # Top clock checks on the final layout
-TOP_CLOCK_CHECK_IN := $(TOP)/finish.odb $(TOP_COMMON)
-
-$(TOP)/clock_report.ok: scripts/clock_report.tcl $(TOP_CLOCK_CHECK_IN)
-	@echo "ofe_top: clock trunk report"
-	@ODB=$(TOP)/finish.odb REPORT=$(TOP)/clock_report.txt LEVEL=ofe_top OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) scripts/clock_report.tcl \
-	  > $(TOP)/clock_report.log 2>&1 || (grep "^clock_report:" $(TOP)/clock_report.log | tail -20; exit 1)
-	@tail -3 $(TOP)/clock_report.txt
-	@touch $@
-
-$(TOP)/clock_slew_%.ok: scripts/clock_slew.tcl $(TOP_CLOCK_CHECK_IN)
-	@echo "ofe_top: clock slew in mode $* on the extracted layout"
-	@MODE=$* ODB=$(TOP)/finish.odb REPORT=$(TOP)/clock_slew_$*.rpt LEVEL=ofe_top OUT_DIR=$(TOP) $(TOP_ENV) $(OPENROAD) scripts/clock_slew.tcl \
-	  > $(TOP)/clock_slew_$*.log 2>&1 || (grep -v "^\[" $(TOP)/clock_slew_$*.log | tail -8; exit 1)
-	@grep -v "^  " $(TOP)/clock_slew_$*.rpt
-	@touch $@
+$(eval $(call clock_checks,ofe_top,$(TOP),$(TOP_ENV),$(TOP_COMMON)))
 
 .PHONY: top-clocks
 top-clocks: $(TOP)/clock_report.ok $(TOP)/clock_slew_func.ok $(TOP)/clock_slew_shift.ok
