@@ -160,18 +160,31 @@ foreach net [$block getNets] {
   }
 }
 
-# Route the nets that the routing stage left in violation again too
+# Route the nets that the routing stage left in violation again too, when
+# they are few
+# A fresh route can clear a short that the router kept through its last
+# iterations (two in r13). In r14 the routing stage left over a hundred
+# violations, all in one crowded spot over a line-buffer strip, where
+# tearing up every net at once would only restart the router's convergence;
+# there they stand for the floorplan to cure.
+set reroute_limit 20
 set channel [open [file join $out_dir route_drc.rpt]]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-  foreach candidate [list $name [string map {\\ {}} $name]] {
-    set net [$block findNet $candidate]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-      break
+set report [read $channel]
+close $channel
+set route_violations [llength [regexp -all -inline -line {^violation type} $report]]
+if {$route_violations <= $reroute_limit} {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      set net [$block findNet $candidate]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+        break
+      }
     }
   }
+} else {
+  puts "eco: the routing stage left $route_violations violations, over $reroute_limit, so their nets are not torn up"
 }
-close $channel
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -183,8 +196,9 @@ puts "eco: [dict size $touched] nets to route again"
 set drc_report [file join $out_dir eco_drc.rpt]
 if {[dict size $touched] > 0} {
   # The routing stage's router kept two shorts through its last 30
-  # iterations in r13, so this route stops sooner.
-  detailed_route -output_drc $drc_report -droute_end_iter 16 -verbose 1
+  # iterations in r13, and in r14 its iterations over the crowded spot took
+  # about four minutes each without converging, so this route stops sooner.
+  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
 } else {
   close [open $drc_report w]
 }
