@@ -24,3 +24,30 @@ resized one buffer). Excerpt: ``r14/ofe_part_signoff.txt``.
 ``make scan-part`` on the partition's final netlist: eight chains of 646 to
 647 flops, shifted through with runs of 0 and 1; pass. Excerpt:
 ``r14/ofe_part_scan_shift.txt``.
+
+Top: placement to global routing
+--------------------------------
+
+.. list-table:: Top, stage reports (slow corner setup; hold at both corners)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ns)
+     - hold slow / fast (ns)
+     - clock latency slow (min / mean / max, ns)
+     - worst clock-pin slew, slow (ns)
+   * - clock tree
+     - -0.121 (TNS -0.340)
+     - +0.125 / +0.044
+     - 1.326 / 3.668 / 4.076
+     - 0.487
+   * - global route, after its repair
+     - +0.024
+     - -0.093 / -0.140
+     - 1.294 / 3.719 / 4.095
+     - 0.494 (at an antenna diode)
+
+Global routing: 0 overflow on Metal1 to TopMetal2 (7.8% of the resources
+used). The antenna repair on the global routes now inserts diodes only:
+454 violations, 663 + 57 + 7 + 3 + 3 diodes in five passes, 3 violations
+left at its end (r13: 464 violations, 554 layer jumpers and 33 diodes).

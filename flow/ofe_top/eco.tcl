@@ -110,7 +110,7 @@ dict for {name slack} $short {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -buffer_cell $delay_cell -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name hold_eco -net_name hold_eco
+    -buffer_name hold_eco_cell -net_name hold_eco_net
   dict set delayed $name $slack
 }
 puts "eco: [dict size $delayed] hold endpoints delayed, [llength $skipped] left for lack of setup slack or for being ports"
@@ -201,6 +201,63 @@ if {[dict size $touched] > 0} {
   detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
 } else {
   close [open $drc_report w]
+}
+
+# Route again any clock input net whose wire no longer reaches its port
+# In r14's first eco run the router left the wire of clk (port to clock
+# input buffer, 19 um) off the port pin: extraction then could not order the
+# net (ODB-0395, RCX-0114) and wrote it without connections, which the timer
+# refused (STA-1670).
+proc wire_reaches_port {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set boxes {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      foreach box $boxes {
+        if {$layer eq [[$box getTechLayer] getName]
+            && [$shape xMin] <= [$box xMax] && [$shape xMax] >= [$box xMin]
+            && [$shape yMin] <= [$box yMax] && [$shape yMax] >= [$box yMin]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set broken {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] > 0 && ![wire_reaches_port $net]} {
+    lappend broken [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "eco: [llength $broken] clock input nets off their ports: $broken"
+if {[llength $broken] > 0} {
+  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  foreach name $broken {
+    if {![wire_reaches_port [$block findNet $name]]} {
+      error "eco: $name still does not reach its port"
+    }
+  }
 }
 
 # Count what the router left
