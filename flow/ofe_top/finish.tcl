@@ -30,16 +30,28 @@ write_verilog -remove_cells $fill_cells [file join $out_dir ofe_top.v]
 # Stream the layout with the kit's layer map, the cells' and strips' GDS and
 # the partition's GDS
 set klayout_tech [file join $qual(kit) libs.tech klayout tech]
+# KLayout reads a relative LEF path from the DEF's folder, and on a LEF that
+# it cannot find it places the partition as a dummy macro of no size, whose
+# flipped instances then land one partition height too low (r14's first
+# stream). Every path is given whole, and a dummy macro stops the stage.
 set part_gds [file join $::env(PART_DIR) ofe_part.gds]
-exec klayout -zz -r flow/stream.py \
+set lefs {}
+foreach lef [list $qual(tech_lef) $qual(cell_lef) {*}$qual(macro_lef)] {
+  lappend lefs [file normalize $lef]
+}
+set stream_log [exec klayout -zz -r flow/stream.py \
   -rd def_file=[file join $out_dir ofe_top.def] \
   -rd gds_file=[file join $out_dir ofe_top.gds] \
   -rd top=ofe_top \
   -rd tech_file=[file join $klayout_tech sg13g2.lyt] \
   -rd map_file=[file join $klayout_tech sg13g2.map] \
-  -rd lef_files=[join [list $qual(tech_lef) $qual(cell_lef) {*}$qual(macro_lef)]] \
-  -rd gds_files=[join [list $part_gds $qual(cell_gds) {*}$qual(macro_gds)]] \
-  -rd allow_empty=RM_IHPSG13_1P_BITKIT_.* >@ stdout 2>@ stderr
+  -rd lef_files=[join $lefs] \
+  -rd gds_files=[join [list [file normalize $part_gds] $qual(cell_gds) {*}$qual(macro_gds)]] \
+  -rd allow_empty=RM_IHPSG13_1P_BITKIT_.* 2>@1]
+puts $stream_log
+if {[regexp {Macro not found in LEF file: (\S+)} $stream_log -> macro]} {
+  error "finish: the stream found no LEF for $macro"
+}
 
 # Draw a picture of the layout
 exec klayout -zz -r flow/picture.py \
