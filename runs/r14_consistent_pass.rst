@@ -51,3 +51,79 @@ Global routing: 0 overflow on Metal1 to TopMetal2 (7.8% of the resources
 used). The antenna repair on the global routes now inserts diodes only:
 454 violations, 663 + 57 + 7 + 3 + 3 diodes in five passes, 3 violations
 left at its end (r13: 464 violations, 554 layer jumpers and 33 diodes).
+
+Top: detailed routing
+---------------------
+
+The routing stage ran from 05:08 to 08:37 (r13's had not ended after five
+hours). Its router is now capped at 32 iterations for the first route and 20
+in each of at most two antenna rounds.
+
+.. list-table:: Top routing stage (r14)
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - first detailed route, 32 iterations
+     - 1 h 41 min
+     - 121 violations (r13 was at 2 by its 33rd iteration)
+   * - antenna round 1
+     - about 1 h
+     - 231 nets over the limit, 259 diodes; route ended at 165 violations
+   * - antenna round 2
+     - about 45 min
+     - 18 nets, 22 diodes; route ended at 195 violations; 2 nets still
+       over the antenna limit (``u_ring.commit_flight``, ``net28647``)
+   * - extraction
+     -
+     - setup -0.858 ns (``pw_credit[2]`` to ``win_tready``, launch clock
+       4.107 ns against 3.346 ns at capture), hold -0.076 ns slow, -0.074 ns
+       fast, 28 pins over their slew limit
+
+Every router violation of r14 (74 shorts, 39 metal spacing and 8 cut
+spacing after the first route) lies within x 100 to 300 um, y 200 to 500
+um: over line-buffer strip 2 at the west edge. Strips 2 and 3 are flipped so
+that their pins face north, and strip 3's pins (at y 198.6) can only be
+reached across strip 2 (y 249.5 to 440.8). Over an SRAM, Metal1 to Metal4
+are blocked and Metal5 carries the strips' supply straps, so every data,
+mask, address and output net of strip 3 crosses strip 2 on TopMetal1 (3.28
+um pitch, shared with the grid's stripes). Global routing showed no
+overflow there; the detailed router could not fit the crossing (r13's two
+TopMetal1 shorts, ``net27877`` and ``net27897``, were two of these nets:
+``A_DIN[21]`` and ``A_DIN[17]`` of strips 2 and 3). The cure is in the
+floorplan (strip 3 out of strip 2's shadow, or its drivers in the channel
+between them); it needs a new top run of about five hours and was not made
+in this session.
+
+Top: eco and finishing
+----------------------
+
+The eco stage (first run on the top) read the routing stage's parasitics,
+sized up 14 drivers of nets over 0.95 ns (three more at the largest size of
+their flop were left: ``u_line_buf.g_capture[0].capture[29]``, ``[30]`` and
+``g_capture[1].capture[30]``, 0.98 to 1.15 ns), resized 12 cells and
+swapped 7 pins on setup paths (-0.858 to +0.004 ns in the resizer's own
+view), and put delay cells on 224 hold endpoints; two endpoints were left
+for lack of setup slack (``u_level_ctrl.win_drop`` and ``win_tready``). It
+no longer tears up the routing stage's violating nets when there are more
+than 20 (195 here). Its router (8 iterations) ended at 300 violations.
+
+Its first run failed at extraction: the router had left the wire of ``clk``
+(19 um from the port to the clock input buffer) off the port pin, the
+extractor could not order the net (ODB-0395, RCX-0114) and wrote it without
+connections, and the timer refused the file (STA-1670). Each delay cell and
+its net also had the same name. The stage now names them apart, checks that
+each clock net with a port reaches it, and routes such a net again: in the
+second run it found ``clk`` off its port and the second route mended it.
+
+After the eco stage, extracted: setup -0.278 ns (TNS -2.413 ns), hold
++0.018 ns slow, -0.033 ns typical, -0.065 ns fast; 12 pins over their slew
+limit; clock latency at the slow corner 1.254 / 3.191 / 3.755 ns; worst
+clock-pin slew 0.335 ns (slow).
+
+The first stream of the top's GDS put the two flipped partitions one
+partition height too low: KLayout reads a relative LEF path from the DEF's
+folder, found no LEF for ``ofe_part`` and made it a dummy macro of no size
+(a warning only). The finishing stage now gives every path whole and stops
+on a dummy macro; the check fires on the first run's log.
