@@ -260,19 +260,90 @@ if {[llength $broken] > 0} {
   }
 }
 
+# Route again each net that the router left in pieces
+# In r14's second eco run the router left 85 clock-tree nets under the
+# trunk rule with their pins in separate pieces of wire (none were so after
+# the routing stage), which sign-off's parasitics check reads as opens. The
+# extracted network of each net is read back here: a net whose pins are not
+# all joined through its resistors has its wire torn up and routed again, in
+# at most two rounds.
+proc split_nets {spef} {
+  set names {}
+  set split {}
+  set channel [open $spef]
+  set net ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+      dict set names $id $name
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
+      set pins {}
+      set parent [dict create]
+      set section conn
+    } elseif {$net eq ""} {
+      continue
+    } elseif {$line eq "*CAP" || $line eq "*RES"} {
+      set section [string tolower [string range $line 1 end]]
+    } elseif {$line eq "*END"} {
+      set roots {}
+      foreach pin $pins {
+        while {[dict exists $parent $pin]} {
+          set pin [dict get $parent $pin]
+        }
+        dict set roots $pin 1
+      }
+      if {[dict size $roots] > 1} {
+        lappend split [string map {\\ {}} [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]]
+      }
+      set net ""
+    } elseif {$section eq "conn" && [regexp {^\*[IP] (\S+)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {$section eq "res" && [regexp {^[0-9]+ (\S+) (\S+)} $line -> a b]} {
+      foreach node {a b} {
+        while {[dict exists $parent [set $node]]} {
+          set $node [dict get $parent [set $node]]
+        }
+      }
+      if {$a ne $b} {
+        dict set parent $a $b
+      }
+    }
+  }
+  close $channel
+  return $split
+}
+extract_corners eco
+set slow_spef [file join $out_dir eco_$slow_corner.spef]
+for {set round 1} {$round <= 2} {incr round} {
+  set split [split_nets $slow_spef]
+  puts "eco: [llength $split] nets in pieces after routing: [lrange $split 0 9]"
+  if {[llength $split] == 0} {
+    break
+  }
+  foreach name $split {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  extract_corners eco
+}
+set split_left [llength [split_nets $slow_spef]]
+puts "eco: $split_left nets in pieces left"
+
 # Count what the router left
 set channel [open $drc_report]
 set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
 close $channel
 puts "eco: $violations router violations"
 
-# Save, extract and report
+# Save and report
 write_db [file join $out_dir eco.odb]
-extract_corners eco
 report_stage eco
 report_stage_timing eco
 set channel [open [file join $out_dir eco.rpt] a]
 puts $channel "router_violations $violations"
+puts $channel "nets_in_pieces $split_left"
 puts $channel "hold_delay_cells [dict size $delayed]"
 puts $channel "slew_resized_cells [dict size $resized]"
 puts $channel "new_or_resized_cells [llength $new_cells]"
