@@ -127,3 +127,70 @@ partition height too low: KLayout reads a relative LEF path from the DEF's
 folder, found no LEF for ``ofe_part`` and made it a dummy macro of no size
 (a warning only). The finishing stage now gives every path whole and stops
 on a dummy macro; the check fires on the first run's log.
+
+Open clock nets after the eco stage
+-----------------------------------
+
+A first sign-off run on that layout (stopped before its DRC and LVS, since
+the layout was to change) found 85 clock-tree nets open: each is a net
+under the trunk rule whose pins lay in separate pieces of wire
+(``parasitics``, and ``routing``'s opens). The routing stage's parasitics
+have no such net, so the eco stage's router, in a session of its own,
+broke nets that it had read in. The eco stage now reads the extracted
+network back, tears up each net whose pins are not all joined, and routes
+it again, in at most two rounds. Its third run: 85 nets in pieces after
+its router, 17 after the first round, 17 after the second (the same nets:
+clock trunks of the collector's channels, the line buffer's capture banks
+and the steering). The router's violations rose to 588, all over strip 2
+again. Setup in the flow's own extraction fell to -0.898 ns (TNS -6.545),
+hold rose to +0.121 ns slow and +0.020 ns fast, and 94 pins read over
+their slew limit there; sign-off's own extraction reads the same layout
+differently (below).
+
+Top: sign-off and own checks on the final layout
+------------------------------------------------
+
+``make top-clocks``: clock slew passes in both modes at all corners (0 of
+6,294 clock-tree pins over 0.5 ns; worst 0.449 ns at the slow corner, at
+``clkbuf_0_u_level_ctrl.active_clk/A``); the clock-layer report fails (24
+of 905 trunk nets partly off Metal4 and Metal5). Excerpts:
+``r14/ofe_top_clock_slew.txt``, ``r14/ofe_top_clock_report.txt``.
+
+``make scan-top`` on the final netlists of both levels: four top chains of
+776 to 777 flops and the partitions' 32 chains of 646 to 647, shifted
+through; pass (``r14/ofe_top_scan_shift.txt``).
+
+``make flat-timing`` (both levels' final netlists and extracted
+parasitics, linked flat; ``r14/flat_timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - hold (ns)
+     - skew (ns), limit 0.6
+     - insertion (ns), limit 5.1
+   * - func, slow
+     - -0.204
+     - +0.081
+     - 0.824
+     - 4.466
+   * - func, fast
+     - +2.446
+     - +0.063
+     - 0.266
+     - 1.786
+   * - shift, slow
+     - +13.505
+     - -0.411
+     - 0.824
+     - 4.466
+   * - shift, fast
+     - +20.241
+     - -0.107
+     - 0.266
+     - 1.786
+
+Each case also fails for the 17 open clock nets, which have no
+parasitics.
