@@ -875,6 +875,9 @@ with the testbench as it now stands.
    * - four-state check
      - passes, 1,088 cycles, 4 vectors
      -
+   * - scan shift, final netlists (run r14)
+     - passes, 4 chains of 776 to 777 flops and the partitions' 32 chains
+     - passes, 8 chains of 646 to 647 flops
 
 One partition mutant, which removes the reset of the staging lane pointers in
 ``ofe_part_in``, is not caught through the top. After any core reset no window

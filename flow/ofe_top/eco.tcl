@@ -311,6 +311,10 @@ proc split_nets {spef} {
   close $channel
   return $split
 }
+# The database is saved after each route and before its extraction, which
+# drops the router's patches (r14's third eco run saved after extraction and
+# sign-off then found 9,345 minimum-area violations)
+write_db [file join $out_dir eco.odb]
 extract_corners eco
 set slow_spef [file join $out_dir eco_$slow_corner.spef]
 for {set round 1} {$round <= 2} {incr round} {
@@ -326,6 +330,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  write_db [file join $out_dir eco.odb]
   extract_corners eco
 }
 set split_left [llength [split_nets $slow_spef]]
@@ -337,8 +342,7 @@ set violations [llength [regexp -all -inline -line {^violation type} [read $chan
 close $channel
 puts "eco: $violations router violations"
 
-# Save and report
-write_db [file join $out_dir eco.odb]
+# Report
 report_stage eco
 report_stage_timing eco
 set channel [open [file join $out_dir eco.rpt] a]
