@@ -28,6 +28,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "ofe_part"
 lef = "$part_views/ofe_part.lef"
+gds = "$part_views/ofe_part.gds"
 lib = { slow = "$part_views/ofe_part_slow_1p08V_125C.lib", typical = "$part_views/ofe_part_typ_1p20V_25C.lib", fast = "$part_views/ofe_part_fast_1p32V_m40C.lib" }
 
 [[inserted]]
