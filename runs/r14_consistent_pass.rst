@@ -194,3 +194,41 @@ parasitics, linked flat; ``r14/flat_timing.txt``):
 
 Each case also fails for the 17 open clock nets, which have no
 parasitics.
+
+Top: sign-off of the third eco run's layout
+-------------------------------------------
+
+``signoff run signoff/ofe_top.toml -j 10`` on the final layout of the
+third eco run, both modes, all three corners (excerpt:
+``r14/ofe_top_signoff.txt``; several checks also fail there only because
+rows of the pending list from r13 no longer had anything failing under
+them, and the list was rewritten afterwards). Its DRC had not ended when
+this was written, so the run has no verdict yet.
+
+- Pass: lock, size, design, bench, coverage, mutants, grid, corners, sdc,
+  constrained, exceptions, and (apart from stale pending rows) equiv,
+  structure, crossings, placement, rtl, gatesim, power and ir.
+- ``slack``: setup -0.059 ns (func, slow; ``pw_credit[2]`` to
+  ``win_tready``, 1 of 7,946 endpoints); hold met in the function mode;
+  in shift mode -0.263 ns (slow), -0.053 ns (typical) and -0.074 ns (fast)
+  on the ring's input ports (``ring_in_data[5]``, ``ring_in_valid``).
+- ``electrical``: 12 pins over 1.0 ns of slew at the slow corner, worst
+  1.25 ns at ``u_win_steer.in_data[125]`` D.
+- ``clocks``: port skew passes; 8 of 3,105 port registers' clock pins over
+  150 ps at the typical corner (worst 173.6 ps).
+- ``antenna``: 31 nets over the limit (worst ratio 438 on TopMetal1).
+- ``parasitics`` and ``routing``: 17 open clock nets; the router's shorts
+  and spacing faults over strip 2; and 9,345 minimum-area faults on Metal2
+  to Metal5 across the top (7,053 on Metal2). The first sign-off run, on
+  the second eco run's layout, had 139 of them, all on clock nets. The
+  third eco run saved its database after its extraction, which drops the
+  router's patches (the routing stage's own comment says so); the stage now
+  saves after each route and before extraction, and a fourth eco run with
+  that order was started in a build folder of its own.
+- ``macros``: the partition's LEF as read by the top has no TopMetal1
+  obstruction (the top blocks that layer itself).
+- ``lvs``: the 17 opens; 2 shorts (one joins VDD, VSS and capture nets of
+  the line buffer through the router's shorts over strip 2); 138 places
+  where a top wire touches the partition's inner TopMetal1; and the
+  partition was not named by its GDS in the top's configuration, which has
+  since been added.
