@@ -232,3 +232,17 @@ this was written, so the run has no verdict yet.
   where a top wire touches the partition's inner TopMetal1; and the
   partition was not named by its GDS in the top's configuration, which has
   since been added.
+
+Top: fourth eco run and its sign-off
+------------------------------------
+
+The eco stage with the save-order fix ran in a build folder of its own
+(the routing stage's database copied, ``make top THREADS=8``), so that the
+third run's sign-off could go on. Its figures equal the third run's (85
+nets in pieces, 17 after two rounds; 588 router violations; flow setup
+-0.898 ns, hold +0.121 / +0.020 ns). Its sign-off (``-j 8``; excerpt
+``r14/ofe_top_signoff4.txt``): the same misses as on the third run's
+layout, except that the minimum-area faults fell from 9,345 to 25 (Metal4
+and Metal5, on the open clock nets), and equiv, structure, crossings,
+placement, rtl, gatesim, power, ir and mutants pass outright with the
+rewritten pending list.
