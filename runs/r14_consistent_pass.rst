@@ -246,3 +246,9 @@ layout, except that the minimum-area faults fell from 9,345 to 25 (Metal4
 and Metal5, on the open clock nets), and equiv, structure, crossings,
 placement, rtl, gatesim, power, ir and mutants pass outright with the
 rewritten pending list.
+
+With the partition named by its GDS in the top's configuration, LVS takes
+it as a block signed off on its own (its passing run is read) and keeps
+three faults: the 17 opens, 2 shorts and the 138 touches of the
+partition's inner TopMetal1. ``make top-clocks`` and ``make flat-timing``
+on the fourth run's layout give the same figures as on the third's.
