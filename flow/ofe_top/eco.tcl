@@ -79,6 +79,45 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $resized] drivers sized up for slew over $slew_target ns"
 
+# Split the nets that stay over the target at their largest driver
+# In r14 three nets of the line-buffer capture registers stayed over 1.0 ns
+# with their flops already at the largest size. Such a net gets a buffer at the
+# mean place of its loads, which then drives them all, so that the long wire
+# carries only the buffer's input.
+set split_cell sg13g2_buf_8
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set slew [net_slew $net $slow_corner]
+  if {$slew <= $slew_target} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend loads [sta::find_pin [$iterm getName]]
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+  insert_buffer -buffer_cell $split_cell -load_pins $loads -location $location \
+    -buffer_name slew_eco_cell -net_name slew_eco_net
+  lappend split_nets [$net getName]
+  puts [format "eco: %s at %.3f ns, driven by %s, split by a buffer at its %d loads" \
+    [$net getName] $slew [[$driver getMaster] getName] [llength $loads]]
+}
+puts "eco: [llength $split_nets] nets split for slew over $slew_target ns"
+
 # Size up the cells of paths that miss setup
 # Only sizing is allowed, so that no net without parasitics is made.
 repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap" -max_passes 20
@@ -199,6 +238,16 @@ if {[dict size $touched] > 0} {
   # iterations in r13, and in r14 its iterations over the crowded spot took
   # about four minutes each without converging, so this route stops sooner.
   detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  # Rerouted nets can break the antenna rule again (31 nets in r14's final
+  # layout, with no repair after this stage's route), so one round of diodes
+  # follows
+  set antenna_nets [check_antennas]
+  puts "eco: $antenna_nets nets over the antenna rule after the eco route"
+  if {$antenna_nets > 0} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  }
 } else {
   close [open $drc_report w]
 }
@@ -317,7 +366,11 @@ proc split_nets {spef} {
 write_db [file join $out_dir eco.odb]
 extract_corners eco
 set slow_spef [file join $out_dir eco_$slow_corner.spef]
-for {set round 1} {$round <= 2} {incr round} {
+# In r14's fourth eco run the second round left the same 17 nets in pieces
+# that the first had, so a third round routes the nets still in pieces
+# without their trunk rule, at the layers' default width, and names them.
+set rule_dropped {}
+for {set round 1} {$round <= 3} {incr round} {
   set split [split_nets $slow_spef]
   puts "eco: [llength $split] nets in pieces after routing: [lrange $split 0 9]"
   if {[llength $split] == 0} {
@@ -325,9 +378,19 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   foreach name $split {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$round == 3 && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      lappend rule_dropped $name
+    }
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+  if {[llength $rule_dropped] > 0} {
+    puts "eco: trunk rule dropped on [llength $rule_dropped] nets still in pieces: $rule_dropped"
   }
   detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
   write_db [file join $out_dir eco.odb]
@@ -348,6 +411,8 @@ report_stage_timing eco
 set channel [open [file join $out_dir eco.rpt] a]
 puts $channel "router_violations $violations"
 puts $channel "nets_in_pieces $split_left"
+puts $channel "trunk_rule_dropped [llength $rule_dropped]"
+puts $channel "slew_split_nets [llength $split_nets]"
 puts $channel "hold_delay_cells [dict size $delayed]"
 puts $channel "slew_resized_cells [dict size $resized]"
 puts $channel "new_or_resized_cells [llength $new_cells]"

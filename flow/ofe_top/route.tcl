@@ -6,6 +6,7 @@ set design_input $::env(OUT_DIR)/cts.odb
 source flow/setup.tcl
 source flow/ofe_part/timing.tcl
 source flow/ofe_top/fences.tcl
+source flow/ofe_top/strips.tcl
 set block [ord::get_db_block]
 
 # Put the clock trunks on Metal4 and Metal5 at double width
@@ -65,6 +66,10 @@ puts "route: [llength [$block getRegions]] fences and [llength [$block getGroups
 # Derate the routing layers before every global route
 source flow/ofe_top/derates.tcl
 
+# Keep the signal routes off the line-buffer strips' supply pins and out of
+# the inner strips' TopMetal1 (see the strips setup)
+puts "route: [block_strips $block] obstructions over the line-buffer strips"
+
 # Route globally
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file [file join $out_dir congestion.rpt] -verbose
@@ -82,6 +87,32 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
+
+# Delay the ring's inputs for the shift mode
+# The flow times the function mode only. In shift, the ring registers are
+# clocked by clk through the ring clock multiplexer and their tree, later than
+# the core clock's mean arrival that the ports' budgets refer to, and r14's
+# sign-off found hold short on all nine ring inputs in shift (worst
+# ring_in_data[5], -0.263 ns at the slow corner; ring_in_valid -0.074 ns at the
+# fast one), while their setup budgets leave 30 ns in function and 24 ns in
+# shift. Each ring input therefore drives its loads through one delay cell.
+set ring_delays 0
+foreach port [get_ports ring_in_*] {
+  set net [get_nets [[[$block findBTerm [get_full_name $port]] getNet] getName]]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    error "route: [get_full_name $port] drives no cell"
+  }
+  lassign [[sta::sta_to_db_pin [lindex $loads 0]] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name ring_delay_cell -net_name ring_delay_net
+  incr ring_delays
+}
+if {$ring_delays != 9} {
+  error "route: delayed $ring_delays ring inputs, expected 9"
+}
+puts "route: $ring_delays ring inputs delayed for shift-mode hold"
 legalize_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
