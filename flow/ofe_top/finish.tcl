@@ -16,6 +16,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take the core grid's TopMetal1 straps off the partitions (see the grid trim
+# setup)
+source flow/ofe_top/grid_trim.tcl
+trim_grid_over_partitions $block
+
 # Fill the empty sites, without decap cells as in the partition
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
