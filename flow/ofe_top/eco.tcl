@@ -79,6 +79,47 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $resized] drivers sized up for slew over $slew_target ns"
 
+# Size up the clock buffers of slow register clock pins
+# Sign-off limits the clock-pin slew of the port registers to 150 ps at the
+# typical corner; r14 had 8 of them over (worst part_pw_data[485], 173.6 ps
+# typical, 0.289 ns slow), all on nets of the balancing stage's delay
+# buffers (sg13g2_buf_2, eight or nine flops each). The slow corner reads
+# about 1.66 times the typical one there (150 ps typical is about 0.25 ns
+# slow), and the eco route adds wire, so each clock net whose register clock
+# pins reach 0.20 ns at the slow corner with the routing stage's parasitics
+# takes the next larger buffer. Tried on r14's routed database: one net at
+# 0.24 ns (0.289 ns to 0.162 ns).
+set clock_pin_target 0.20
+set clock_resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set slew [net_slew $net $slow_corner]
+  if {$slew <= $clock_pin_target} {
+    continue
+  }
+  set inst [[$net getFirstOutput] getInst]
+  set cell [[$inst getMaster] getName]
+  if {![regexp {^(sg13g2_buf)_([0-9]+)$} $cell -> function size]} {
+    puts [format "eco: clock net %s at %.3f ns, driven by %s, not sized" [$net getName] $slew $cell]
+    continue
+  }
+  foreach larger {4 8 16} {
+    if {$larger > $size} {
+      replace_cell [sta::find_instance [$inst getName]] ${function}_$larger
+      break
+    }
+  }
+  puts [format "eco: clock net %s from %.3f to %.3f ns, %s from %s to %s" [$net getName] $slew \
+    [net_slew $net $slow_corner] [$inst getName] $cell [[$inst getMaster] getName]]
+  if {[[$inst getMaster] getName] ne $cell} {
+    dict set resized [$inst getName] $inst
+    incr clock_resized
+  }
+}
+puts "eco: $clock_resized clock buffers sized up for register clock pins over $clock_pin_target ns"
+
 # Split the nets that stay over the target at their largest driver
 # In r14 three nets of the line-buffer capture registers stayed over 1.0 ns
 # with their flops already at the largest size. Such a net gets a buffer at the
@@ -413,6 +454,7 @@ puts $channel "router_violations $violations"
 puts $channel "nets_in_pieces $split_left"
 puts $channel "trunk_rule_dropped [llength $rule_dropped]"
 puts $channel "slew_split_nets [llength $split_nets]"
+puts $channel "clock_buffers_resized $clock_resized"
 puts $channel "hold_delay_cells [dict size $delayed]"
 puts $channel "slew_resized_cells [dict size $resized]"
 puts $channel "new_or_resized_cells [llength $new_cells]"
