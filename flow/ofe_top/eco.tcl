@@ -331,20 +331,41 @@ proc wire_reaches_port {net} {
   }
   return 0
 }
-set broken {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] > 0 && ![wire_reaches_port $net]} {
-    lappend broken [$net getName]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# A trial of this stage on r14's routed database stopped here once with a
+# Tcl error (foreach: wrong # args) that a rerun of the same steps without the
+# eco's edits did not show, so the walk is guarded: a net whose walk fails is
+# named with the error's trace, counted, and routed again like a broken one.
+set port_check_errors 0
+proc checked_reaches_port {net} {
+  global port_check_errors
+  if {[catch {wire_reaches_port $net} reaches]} {
+    puts "eco: the port walk of [$net getName] failed: $::errorInfo"
+    incr port_check_errors
+    return 0
+  }
+  return $reaches
+}
+proc tear_up_broken_ports {block} {
+  set broken {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] > 0 && ![checked_reaches_port $net]} {
+      lappend broken [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
+  return $broken
+}
+if {[catch {tear_up_broken_ports $block} broken]} {
+  puts "eco: the search for clock input nets off their ports failed: $::errorInfo"
+  error "eco: the port search failed"
 }
 puts "eco: [llength $broken] clock input nets off their ports: $broken"
 if {[llength $broken] > 0} {
   detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
   foreach name $broken {
-    if {![wire_reaches_port [$block findNet $name]]} {
+    if {![checked_reaches_port [$block findNet $name]]} {
       error "eco: $name still does not reach its port"
     }
   }
@@ -455,6 +476,7 @@ puts $channel "nets_in_pieces $split_left"
 puts $channel "trunk_rule_dropped [llength $rule_dropped]"
 puts $channel "slew_split_nets [llength $split_nets]"
 puts $channel "clock_buffers_resized $clock_resized"
+puts $channel "port_check_errors $port_check_errors"
 puts $channel "hold_delay_cells [dict size $delayed]"
 puts $channel "slew_resized_cells [dict size $resized]"
 puts $channel "new_or_resized_cells [llength $new_cells]"
