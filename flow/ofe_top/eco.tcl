@@ -44,7 +44,22 @@ proc net_slew {net corner} {
   }
   return $worst
 }
+# A net into a line-buffer strip or bank has the SRAM's own input limit,
+# 0.595 ns at the slow corner, where r15's first eco run left 34 strip data
+# pins over (worst 0.958 ns, on the nets fed along the pin channels); such a
+# net's target is 0.50 ns, and every other net's 0.95 ns, under the kit's
+# 1.0 ns.
 set slew_target 0.95
+set sram_slew_target 0.50
+proc slew_target {net} {
+  global slew_target sram_slew_target
+  foreach iterm [$net getITerms] {
+    if {[string match RM_IHPSG13_* [[[$iterm getInst] getMaster] getName]]} {
+      return $sram_slew_target
+    }
+  }
+  return $slew_target
+}
 set slow_corner [lindex $corners 0]
 set resized {}
 foreach net [$block getNets] {
@@ -52,7 +67,8 @@ foreach net [$block getNets] {
     continue
   }
   set slew [net_slew $net $slow_corner]
-  if {$slew <= $slew_target} {
+  set target [slew_target $net]
+  if {$slew <= $target} {
     continue
   }
   set inst [[$net getFirstOutput] getInst]
@@ -66,7 +82,7 @@ foreach net [$block getNets] {
     if {$larger > $size && [llength [get_lib_cells -quiet */${function}_$larger]] > 0} {
       replace_cell [sta::find_instance [$inst getName]] ${function}_$larger
       set new_slew [net_slew $net $slow_corner]
-      if {$new_slew <= $slew_target} {
+      if {$new_slew <= $target} {
         break
       }
     }
@@ -77,7 +93,7 @@ foreach net [$block getNets] {
     dict set resized [$inst getName] $inst
   }
 }
-puts "eco: [dict size $resized] drivers sized up for slew over $slew_target ns"
+puts "eco: [dict size $resized] drivers sized up for slew over $slew_target ns ($sram_slew_target ns into SRAMs)"
 
 # Size up the clock buffers of slow register clock pins
 # Sign-off limits the clock-pin slew of the port registers to 150 ps at the
@@ -122,9 +138,11 @@ puts "eco: $clock_resized clock buffers sized up for register clock pins over $c
 
 # Split the nets that stay over the target at their largest driver
 # In r14 three nets of the line-buffer capture registers stayed over 1.0 ns
-# with their flops already at the largest size. Such a net gets a buffer at the
-# mean place of its loads, which then drives them all, so that the long wire
-# carries only the buffer's input.
+# with their flops already at the largest size. Such a net gets a buffer
+# halfway between its driver and the mean place of its loads, which then
+# drives them all, so that each half carries half the wire. (r15's first eco
+# run put the buffer at the loads' mean place; the wire to it then still read
+# 1.342 ns at the buffer's input.)
 set split_cell sg13g2_buf_8
 set split_nets {}
 foreach net [$block getNets] {
@@ -132,7 +150,7 @@ foreach net [$block getNets] {
     continue
   }
   set slew [net_slew $net $slow_corner]
-  if {$slew <= $slew_target} {
+  if {$slew <= [slew_target $net]} {
     continue
   }
   set driver [[$net getFirstOutput] getInst]
@@ -150,7 +168,9 @@ foreach net [$block getNets] {
   if {[llength $loads] == 0} {
     continue
   }
-  set location [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+  set location [list [expr {($sum_x / [llength $loads] + $driver_x) / 2.0 / $dbu}] \
+    [expr {($sum_y / [llength $loads] + $driver_y) / 2.0 / $dbu}]]
   insert_buffer -buffer_cell $split_cell -load_pins $loads -location $location \
     -buffer_name slew_eco_cell -net_name slew_eco_net
   lappend split_nets [$net getName]
@@ -197,6 +217,35 @@ puts "eco: [dict size $delayed] hold endpoints delayed, [llength $skipped] left 
 foreach name $skipped {
   puts "eco: left $name"
 }
+
+# Delay the scan hops from the ring's registers into the core's
+# The flow times the function mode, where the ring registers run on ring_clk
+# and a scan hop from one of them into a core register is a crossing that
+# gets no hold repair. In shift both run on clk, the ring registers through
+# the ring clock multiplexer, and r15's first eco run left one such hop 28 ps
+# short of hold at sign-off (u_ring.u_status_sync.stage1[3] into
+# u_level_ctrl.shadow_set[13] SCD, shift mode, slow corner). Each scan-in pin
+# of a core register fed straight by a ring register gets one delay cell;
+# shift's 40 ns period leaves the setup for it.
+set scan_hops {}
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL" || [string match "u_ring.*" [$inst getName]]} {
+    continue
+  }
+  set net [$scan_in getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  if {[string match "u_ring.*" [[[$net getFirstOutput] getInst] getName]]} {
+    lassign [$scan_in getAvgXY] found x y
+    insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin [$scan_in getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_hop_cell -net_name scan_hop_net
+    lappend scan_hops [$scan_in getName]
+  }
+}
+puts "eco: [llength $scan_hops] scan hops from the ring into the core delayed: $scan_hops"
 
 # Legalize the new and resized cells only
 set new_cells {}
@@ -282,9 +331,14 @@ if {[dict size $touched] > 0} {
   # Rerouted nets can break the antenna rule again (31 nets in r14's final
   # layout, with no repair after this stage's route), so one round of diodes
   # follows
-  set antenna_nets [check_antennas]
-  puts "eco: $antenna_nets nets over the antenna rule after the eco route"
-  if {$antenna_nets > 0} {
+  # r15's first eco run kept 2 nets over the rule after one round (ratios
+  # 233 and 209), so a second round follows when needed.
+  for {set round 1} {$round <= 2} {incr round} {
+    set antenna_nets [check_antennas]
+    puts "eco: $antenna_nets nets over the antenna rule after eco route $round"
+    if {$antenna_nets == 0} {
+      break
+    }
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
@@ -422,6 +476,15 @@ proc split_nets {spef} {
   close $channel
   return $split
 }
+proc find_net_by_name {block name} {
+  foreach candidate [list $name [string map {\[ \\[ \] \\]} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  return NULL
+}
 # The database is saved after each route and before its extraction, which
 # drops the router's patches (r14's third eco run saved after extraction and
 # sign-off then found 9,345 minimum-area violations)
@@ -439,9 +502,13 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   foreach name $split {
-    set net [$block findNet $name]
+    # The extracted network names a net without the escapes of its brackets,
+    # which the database keeps: in r15's first eco run the 14 nets still in
+    # pieces after two rounds all had brackets in their names, were not found
+    # and so were never routed again.
+    set net [find_net_by_name $block $name]
     if {$net eq "NULL"} {
-      continue
+      error "eco: net $name of the extracted network is not in the database"
     }
     if {$round == 3 && [$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
@@ -457,6 +524,34 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
   write_db [file join $out_dir eco.odb]
   extract_corners eco
+}
+
+# Route again the nets that this stage's router left in violation, when few
+# r15's first eco run left 5 violations, all on one net beside line-buffer
+# strip 2's pins.
+set channel [open $drc_report]
+set report [read $channel]
+close $channel
+set eco_violations [llength [regexp -all -inline -line {^violation type} $report]]
+set drc_rerouted {}
+if {$eco_violations > 0 && $eco_violations <= $reroute_limit} {
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [find_net_by_name $block $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of the router's report is not in the database"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend drc_rerouted [$net getName]
+    }
+  }
+  set drc_rerouted [lsort -unique $drc_rerouted]
+  puts "eco: [llength $drc_rerouted] nets of the router's $eco_violations violations routed again: $drc_rerouted"
+  if {[llength $drc_rerouted] > 0} {
+    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+    write_db [file join $out_dir eco.odb]
+    extract_corners eco
+  }
 }
 set split_left [llength [split_nets $slow_spef]]
 puts "eco: $split_left nets in pieces left"
@@ -477,6 +572,8 @@ puts $channel "trunk_rule_dropped [llength $rule_dropped]"
 puts $channel "slew_split_nets [llength $split_nets]"
 puts $channel "clock_buffers_resized $clock_resized"
 puts $channel "port_check_errors $port_check_errors"
+puts $channel "drc_nets_rerouted [llength $drc_rerouted]"
+puts $channel "scan_hop_delay_cells [llength $scan_hops]"
 puts $channel "hold_delay_cells [dict size $delayed]"
 puts $channel "slew_resized_cells [dict size $resized]"
 puts $channel "new_or_resized_cells [llength $new_cells]"
