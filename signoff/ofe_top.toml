@@ -59,3 +59,9 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "ring reset: asserted asynchronously, released through the two-stage synchronizer u_ring_reset"
+
+# The kit's main rules only, as at a release of a design over 10,000 cells:
+# with the extra rules the deck had not ended after more than 90 minutes on
+# the top's 15.8 mm2 in two runs of r14. The partition's own run keeps them.
+[decks]
+extra_rules = false
