@@ -60,39 +60,43 @@ proc slew_target {net} {
   }
   return $slew_target
 }
-set slow_corner [lindex $corners 0]
-set resized {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set slew [net_slew $net $slow_corner]
-  set target [slew_target $net]
-  if {$slew <= $target} {
-    continue
-  }
-  set inst [[$net getFirstOutput] getInst]
-  set cell [[$inst getMaster] getName]
-  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $cell -> function size]} {
-    puts [format "eco: %s at %.3f ns, driven by %s, not sized" [$net getName] $slew $cell]
-    continue
-  }
-  set new_slew $slew
-  foreach larger {2 4 8 16} {
-    if {$larger > $size && [llength [get_lib_cells -quiet */${function}_$larger]] > 0} {
-      replace_cell [sta::find_instance [$inst getName]] ${function}_$larger
-      set new_slew [net_slew $net $slow_corner]
-      if {$new_slew <= $target} {
-        break
+proc size_up_slow_drivers {block corner} {
+  set resized {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set slew [net_slew $net $corner]
+    set target [slew_target $net]
+    if {$slew <= $target} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set cell [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_.+)_([0-9]+)$} $cell -> function size]} {
+      puts [format "eco: %s at %.3f ns, driven by %s, not sized" [$net getName] $slew $cell]
+      continue
+    }
+    set new_slew $slew
+    foreach larger {2 4 8 16} {
+      if {$larger > $size && [llength [get_lib_cells -quiet */${function}_$larger]] > 0} {
+        replace_cell [sta::find_instance [$inst getName]] ${function}_$larger
+        set new_slew [net_slew $net $corner]
+        if {$new_slew <= $target} {
+          break
+        }
       }
     }
+    puts [format "eco: %s from %.3f to %.3f ns, %s from %s to %s" [$net getName] $slew $new_slew \
+      [$inst getName] $cell [[$inst getMaster] getName]]
+    if {[[$inst getMaster] getName] ne $cell} {
+      dict set resized [$inst getName] $inst
+    }
   }
-  puts [format "eco: %s from %.3f to %.3f ns, %s from %s to %s" [$net getName] $slew $new_slew \
-    [$inst getName] $cell [[$inst getMaster] getName]]
-  if {[[$inst getMaster] getName] ne $cell} {
-    dict set resized [$inst getName] $inst
-  }
+  return $resized
 }
+set slow_corner [lindex $corners 0]
+set resized [size_up_slow_drivers $block $slow_corner]
 puts "eco: [dict size $resized] drivers sized up for slew over $slew_target ns ($sram_slew_target ns into SRAMs)"
 
 # Size up the clock buffers of slow register clock pins
@@ -144,39 +148,44 @@ puts "eco: $clock_resized clock buffers sized up for register clock pins over $c
 # run put the buffer at the loads' mean place; the wire to it then still read
 # 1.342 ns at the buffer's input.)
 set split_cell sg13g2_buf_8
-set split_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set slew [net_slew $net $slow_corner]
-  if {$slew <= [slew_target $net]} {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  set loads {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      lappend loads [sta::find_pin [$iterm getName]]
+proc split_slow_nets {block corner} {
+  global dbu split_cell
+  set split_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+      continue
     }
+    set slew [net_slew $net $corner]
+    if {$slew <= [slew_target $net]} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend loads [sta::find_pin [$iterm getName]]
+      }
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set location [list [expr {($sum_x / [llength $loads] + $driver_x) / 2.0 / $dbu}] \
+      [expr {($sum_y / [llength $loads] + $driver_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $split_cell -load_pins $loads -location $location \
+      -buffer_name slew_eco_cell -net_name slew_eco_net
+    lappend split_nets [$net getName]
+    puts [format "eco: %s at %.3f ns, driven by %s, split by a buffer at its %d loads" \
+      [$net getName] $slew [[$driver getMaster] getName] [llength $loads]]
   }
-  if {[llength $loads] == 0} {
-    continue
-  }
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  set location [list [expr {($sum_x / [llength $loads] + $driver_x) / 2.0 / $dbu}] \
-    [expr {($sum_y / [llength $loads] + $driver_y) / 2.0 / $dbu}]]
-  insert_buffer -buffer_cell $split_cell -load_pins $loads -location $location \
-    -buffer_name slew_eco_cell -net_name slew_eco_net
-  lappend split_nets [$net getName]
-  puts [format "eco: %s at %.3f ns, driven by %s, split by a buffer at its %d loads" \
-    [$net getName] $slew [[$driver getMaster] getName] [llength $loads]]
+  return $split_nets
 }
+set split_nets [split_slow_nets $block $slow_corner]
 puts "eco: [llength $split_nets] nets split for slew over $slew_target ns"
 
 # Size up the cells of paths that miss setup
@@ -491,6 +500,78 @@ proc find_net_by_name {block name} {
 write_db [file join $out_dir eco.odb]
 extract_corners eco
 set slow_spef [file join $out_dir eco_$slow_corner.spef]
+
+# Size and split once more with this stage's own parasitics
+# The sizing and splitting above read the routing stage's parasitics, and
+# the hold delay cells, the split buffers and this stage's route change nets
+# after them. r16's sign-off found four pins over 1.0 ns after this stage, on
+# such nets: the input buffer input26262 (sg13g2_buf_1) driving a hold delay
+# cell across the die (1.191 ns at the cell's input, 1.188 ns at its own
+# output), the input of a split buffer (slew_eco_cell34062/A, 1.075 ns) and
+# a capture flop at its largest size (1.029 ns); the flow's extraction read
+# the first alike. Each driver of a net still over its target now takes the
+# next larger drive, a net whose driver is at its largest gets another buffer
+# halfway, the edited cells are legalized alone, and their nets are routed
+# again once, with the antenna rounds as above. The reroute rounds below then
+# mend any net that this route leaves in pieces.
+set late_before {}
+foreach inst [$block getInsts] {
+  dict set late_before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+set late_resized [size_up_slow_drivers $block $slow_corner]
+set late_split [split_slow_nets $block $slow_corner]
+puts "eco: late round, [dict size $late_resized] drivers sized up and [llength $late_split] nets split with this stage's parasitics"
+set late_cells {}
+set late_locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $late_before $name] || [dict get $late_before $name] ne [[$inst getMaster] getName]} {
+    lappend late_cells $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend late_locked $inst
+  }
+}
+if {[llength $late_cells] > 0} {
+  detailed_placement
+}
+foreach inst $late_locked {
+  $inst setPlacementStatus PLACED
+}
+set late_touched {}
+foreach inst $late_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set late_touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $late_touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+global_connect
+puts "eco: late round, [llength $late_cells] new or resized cells, [dict size $late_touched] nets to route again"
+if {[dict size $late_touched] > 0} {
+  check_placement -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  for {set round 1} {$round <= 2} {incr round} {
+    set antenna_nets [check_antennas]
+    puts "eco: $antenna_nets nets over the antenna rule after the late route $round"
+    if {$antenna_nets == 0} {
+      break
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  }
+  write_db [file join $out_dir eco.odb]
+  extract_corners eco
+}
 # In r14's fourth eco run the second round left the same 17 nets in pieces
 # that the first had, so a third round routes the nets still in pieces
 # without their trunk rule, at the layers' default width, and names them.
@@ -577,4 +658,6 @@ puts $channel "scan_hop_delay_cells [llength $scan_hops]"
 puts $channel "hold_delay_cells [dict size $delayed]"
 puts $channel "slew_resized_cells [dict size $resized]"
 puts $channel "new_or_resized_cells [llength $new_cells]"
+puts $channel "late_resized_drivers [dict size $late_resized]"
+puts $channel "late_split_nets [llength $late_split]"
 close $channel
