@@ -255,3 +255,163 @@ proc repair_clock_slew {corner limit} {
   }
   puts "clock balance: [dict size $over] clock nets buffered for slew over $limit ns at $corner, $halfway of them also halfway"
 }
+
+# Take balancing buffers off the branches that came out late
+# The balancing only adds delay, and the builder's depth behind a clock gate,
+# the alignment with the partitions and legalizing can leave a gated branch
+# later than every partition register. In r16's tree (the same as r14's) the
+# level control's gated registers (shadow and configuration, about 60) sat
+# 0.2 to 0.3 ns above the top's 95th percentile at this stage, and in both
+# runs' flat timing they were the latest pins of the core skew (0.824 and
+# 0.826 ns against 0.6 ns). Each sink later than the limit has
+# the nearest balancing buffer (clock_delay_buffer*) above it, up to the hubs
+# and trunks, taken out: its loads go back onto its input net. A buffer is
+# taken out only when every sink below it, less a stage, stays at or above
+# the floor, and a sink below it that the latencies do not name (a partition
+# or another clock's pin) keeps it. A net whose sinks all arrive under the
+# floor gets a buffer stage in front of them. Latencies are at the given
+# corner; sinks of the cells named in skip are left out.
+proc balance_buffer_above {sink} {
+  set net [$sink getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match "clock_delay_buffer*" $name]} {
+      return $inst
+    }
+    if {[string match "*clock_hub_*" $name] || [string match "clock_trunk_*" $name] || [string match "clock_input*" $name]} {
+      return NULL
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+# Earliest latency among the sinks below a buffer; -1 if a sink has none
+# Buffers, clock gates and inverters are passed through.
+proc earliest_below {inst latency} {
+  set earliest 1e9
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set output "NULL"
+      foreach name {X GCLK Y} {
+        if {[set output [$load findITerm $name]] ne "NULL"} {
+          break
+        }
+      }
+      # The builder's dummy loads (clkload*, an inverter whose output is free)
+      # clock nothing
+      if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {$output ne "NULL" && ![[$load getMaster] isBlock]} {
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+        continue
+      }
+      if {![dict exists $latency $iterm]} {
+        return -1
+      }
+      set earliest [expr {min($earliest, [dict get $latency $iterm])}]
+    }
+  }
+  return $earliest
+}
+
+# Take one buffer out, its loads joining its input net
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc trim_late_branches {corner skip limit floor {stage_delay 0.15}} {
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    estimate_parasitics -placement
+    set latency {}
+    set late 0
+    set latest 0
+    dict for {pin times} [dict get [::clock_arrival::latencies $skip] clk] {
+      set value [expr {1e9 * [dict get $times $corner]}]
+      dict set latency [sta::sta_to_db_pin $pin] $value
+      set latest [expr {max($latest, $value)}]
+    }
+    set candidates {}
+    dict for {sink value} $latency {
+      if {$value <= $limit} {
+        continue
+      }
+      incr late
+      set buffer [balance_buffer_above $sink]
+      if {$buffer ne "NULL"} {
+        dict set candidates [$buffer getName] $buffer
+      }
+    }
+    set removed 0
+    dict for {name buffer} $candidates {
+      set earliest [earliest_below $buffer $latency]
+      if {$earliest < 0 || $earliest - $stage_delay < $floor} {
+        continue
+      }
+      remove_clock_buffer $buffer
+      incr removed
+    }
+
+    # A net whose sinks all arrive under the floor gets one sg13g2_buf_2 in
+    # front of them, where that keeps them under the limit. This waits for a
+    # pass that takes nothing out: the resizer's parasitics stop with EST-0104
+    # when buffers are inserted after others were destroyed without a new
+    # estimate between.
+    set net_latest {}
+    set net_sinks {}
+    dict for {sink value} $latency {
+      set net [$sink getNet]
+      if {![dict exists $net_latest $net] || $value > [dict get $net_latest $net]} {
+        dict set net_latest $net $value
+      }
+      dict lappend net_sinks $net $sink
+    }
+    set raised 0
+    dict for {net value} $net_latest {
+      if {$removed || $value >= $floor || $value + 0.17 > $limit} {
+        continue
+      }
+      set sinks [dict get $net_sinks $net]
+      set pins [lmap sink $sinks {get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"}]
+      set box [[lindex $sinks 0] getBBox]
+      delay_pins $pins 1 sg13g2_buf_2 [list [expr {double([$box xCenter]) / $::dbu}] [expr {double([$box yCenter]) / $::dbu}]]
+      incr raised
+    }
+    puts [format "clock balance: trim pass %d, limit %.3f ns, floor %.3f ns, latest sink %.3f ns, %d sinks over, %d buffers taken out, %d early nets delayed" \
+      $pass $limit $floor $latest $late $removed $raised]
+    if {$removed == 0 && $raised == 0} {
+      break
+    }
+  }
+}

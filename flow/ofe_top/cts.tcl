@@ -268,11 +268,66 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 
+# Balance the two partition pairs
+# Each pair buffer drives two partition clock pins. In r16's tree (at this
+# stage, with placement parasitics) the pins of u_part1 and u_part3 arrived
+# about 0.1 ns after the other pair's (1.533 against 1.436 ns late at the
+# slow corner), which widens the spread of the partitions' registers across
+# the hierarchy by as much. The earlier pair gets sg13g2_buf_4 stages in
+# front of its buffer, about 0.1 ns each, to the nearest whole stage; in the
+# trial the pairs then stood 0.05 ns apart.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set pair_arrival {}
+foreach pin $part_clock_pins {
+  set pair [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+  dict for {clock times} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    if {$clock eq "clk"} {
+      set value [expr {1e9 * [dict get $times $slow]}]
+      if {![dict exists $pair_arrival $pair] || $value > [dict get $pair_arrival $pair]} {
+        dict set pair_arrival $pair $value
+      }
+    }
+  }
+}
+if {[dict size $pair_arrival] != 2} {
+  error "cts: the partitions' clock pins hang on [dict size $pair_arrival] buffers, not two"
+}
+lassign [lsort -real -stride 2 -index 1 $pair_arrival] early_pair early_arrival late_pair late_arrival
+set count [expr {int(($late_arrival - $early_arrival + 0.05) / 0.1)}]
+puts [format "cts: partition pairs %s %.3f ns and %s %.3f ns, %d stages before the first" \
+  [$early_pair getName] $early_arrival [$late_pair getName] $late_arrival $count]
+set box [$early_pair getBBox]
+delay_pins [get_pins "[$early_pair getName]/A"] $count sg13g2_buf_4 \
+  [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+
 # Legalize the tree, then buffer the clock pins that legalizing left with a
 # slow edge, and legalize again
 adopt_into_fences $block
 detailed_placement
 repair_clock_slew $slow 0.4
+adopt_into_fences $block
+detailed_placement
+
+# Trim the branches that end later than the partitions' latest register
+# The limit is the partitions' latest register through their latest clock
+# pin, and the floor their earliest register through their earliest pin.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set part_pin_arrivals {}
+foreach pin $part_clock_pins {
+  dict for {clock times} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+    if {$clock eq "clk"} {
+      lappend part_pin_arrivals [expr {1e9 * [dict get $times $slow]}]
+    }
+  }
+}
+if {[llength $part_pin_arrivals] != [llength $part_clock_pins]} {
+  error "cts: no clk arrival at some of the partitions' clock pins"
+}
+trim_late_branches $slow {ofe_part} \
+  [expr {[tcl::mathfunc::max {*}$part_pin_arrivals] + $part_late}] \
+  [expr {[tcl::mathfunc::min {*}$part_pin_arrivals] + $part_early}]
 adopt_into_fences $block
 detailed_placement
 estimate_parasitics -placement
