@@ -875,7 +875,7 @@ with the testbench as it now stands.
    * - four-state check
      - passes, 1,088 cycles, 4 vectors
      -
-   * - scan shift, final netlists (run r14)
+   * - scan shift, final netlists (runs r14, r16 and r17)
      - passes, 4 chains of 776 to 777 flops and the partitions' 32 chains
      - passes, 8 chains of 646 to 647 flops
 

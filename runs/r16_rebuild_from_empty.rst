@@ -6,7 +6,8 @@ commits up to a37fa3c change no stage's input). The machine that held
 r15 was replaced, so the build folder started empty: ``make all
 THREADS=12 STAGE_TIMEOUT=5h`` rebuilt the kit's qualified setup, the
 partition from synthesis to its views, and the top from synthesis to GDS,
-from 14:12 to 16:49 (2 h 37 min). The checks were then run by hand, each
+from 14:12 to 16:49 (2 h 37 min: the partition 42 minutes to its
+views, the top 1 h 54 min from synthesis). The checks were then run by hand, each
 once: ``signoff run`` on both levels (the partition's at ``-j 3`` while the
 top was being built, the top's at ``-j 10``), ``make part-clocks``, ``make
 top-clocks``, ``make flat-timing``, ``make scan-part``, ``make scan-top``
@@ -43,11 +44,12 @@ Top: stages
    * - placement and clock tree
      - the figures of r14: setup -0.121 ns after the tree; clock latency
        1.326 / 3.668 / 4.076 ns at the slow corner
-   * - routing (55 minutes of its stage's run)
+   * - routing (15:06 to 16:26, with the clock-tree trials below running
+       beside it at three to four threads)
      - 0 router violations, no global-route overflow; 875 trunk nets; the
        strips blocked as in r15; setup -1.175 ns in the flow's extraction
        (one endpoint)
-   * - eco
+   * - eco (20 minutes)
      - 46 drivers sized for slew, 11 clock buffers sized, 50 nets split,
        113 hold delay cells, 42 delay cells on scan hops from the ring into
        the core; 82 clock nets in pieces after its router, 0 after one
