@@ -86,7 +86,7 @@ endef
 $(eval $(call part_stage,floorplan,$(PART)/synth.v flow/ofe_part/floorplan.tcl))
 $(eval $(call part_stage,pdn,$(PART)/floorplan.odb flow/ofe_part/pdn.tcl))
 $(eval $(call part_stage,place,$(PART)/pdn.odb flow/ofe_part/place.tcl flow/scan_stitch.tcl))
-$(eval $(call part_stage,cts,$(PART)/place.odb flow/ofe_part/cts.tcl flow/ofe_part/timing.tcl))
+$(eval $(call part_stage,cts,$(PART)/place.odb flow/ofe_part/cts.tcl flow/ofe_part/timing.tcl flow/clock_balance.tcl))
 $(eval $(call part_stage,route,$(PART)/cts.odb flow/ofe_part/route.tcl flow/ofe_part/timing.tcl))
 $(eval $(call part_stage,repair,$(PART)/route.odb flow/ofe_part/repair.tcl flow/ofe_part/timing.tcl))
 $(eval $(call part_stage,finish,$(PART)/repair.odb flow/ofe_part/finish.tcl flow/ofe_part/timing.tcl flow/stream.py flow/picture.py))
@@ -191,7 +191,7 @@ top-clocks: $(TOP)/clock_report.ok $(TOP)/clock_slew_func.ok $(TOP)/clock_slew_s
 
 # Picture of the placed top
 IMAGE_LEFS := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(TOP)/ofe_part_route.lef
+  $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PART)/ofe_part.lef
 
 $(TOP)/layout.png: $(TOP)/place.odb scripts/layout_image.py
 	@echo "ofe_top: layout picture"

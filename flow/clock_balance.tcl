@@ -31,6 +31,61 @@ proc delay_pins {pins count cell location} {
   }
 }
 
+# Drive each clock gate's clock pin from a buffer beside it
+# A hand-off item asks for every clock net from the root to the leaf drivers
+# on the clock layers at double width, and a net into a clock gate's clock pin
+# is such a net. The global router, though, counts a gate's clock pin as a
+# register clock pin and routes a net that reaches one as a leaf, on any
+# layer: 22 such nets at each level ran off the clock layers in r16 and r17.
+# With a sg13g2_buf_2 beside each gate, the net into the gate stays within its
+# pins' routing tiles, and the net above it reaches only buffer inputs, which
+# the router keeps to the clock layers. A net that also reaches a register's
+# clock pin is a leaf net either way and is left alone. Run before the
+# balancing, which then counts the buffer's delay.
+proc buffer_clock_gates {} {
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    dict set registers [sta::sta_to_db_pin $pin] 1
+  }
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock [$inst findITerm CLK]
+    if {[$inst findITerm GCLK] eq "NULL" || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[dict exists $registers $iterm]} {
+        set leaf 1
+        break
+      }
+    }
+    if {!$leaf} {
+      lappend gates $clock
+    }
+  }
+  foreach clock $gates {
+    set box [$clock getBBox]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 \
+      -load_pins [get_pins "[[$clock getInst] getName]/CLK"] \
+      -location [list [expr {double([$box xCenter]) / $::dbu}] [expr {double([$box yCenter]) / $::dbu}]] \
+      -buffer_name clock_gate_buffer -net_name clock_gate]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+  }
+  puts "clock balance: [llength $gates] clock gates driven from a buffer beside them"
+  return [llength $gates]
+}
+
+# The pin in front of which a branch head's delay goes: above the buffer
+# beside a clock gate, so that the gate keeps its buffer next to it
+proc head_load_pin {head} {
+  set driver [[$head getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match "clock_gate_buffer*" [[$driver getInst] getName]]} {
+    return [get_pins "[[$driver getInst] getName]/A"]
+  }
+  return [get_pins "[[$head getInst] getName]/[[$head getMTerm] getName]"]
+}
+
 # Find the hub above a sink or a branch head: the buffer named clock_hub_*,
 # or a clone of it that the builder made, that its clock passes, or none
 proc branch_hub {iterm} {
@@ -92,9 +147,8 @@ proc balance_branches {corner skip {stage_delay 0.12}} {
       set count [expr {int(($target - $latency) / $stage_delay)}]
       set box [$head getBBox]
       set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-      set head_name "[[$head getInst] getName]/[[$head getMTerm] getName]"
       set cell [expr {[[$head getInst] isBlock] ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
-      delay_pins [get_pins $head_name] $count $cell $location
+      delay_pins [head_load_pin $head] $count $cell $location
       incr inserted $count
     }
     dict for {hub latency} $hub_latest {

@@ -40,3 +40,18 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline, set at RTL freeze
+# 52% utilization of the routed cells and banks (710,133 + 201,957 um2) gives
+# a core of 1.754 mm2 at 1.5:1, about 1622 x 1081 um, and about 1.795 mm2 of
+# die with its margin.
+[[goal]]
+figure = "die_area_um2"
+min = 1770000
+max = 1820000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.47
+max = 1.53

@@ -116,3 +116,19 @@ max = 68.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 280
+
+# Outline, set at RTL freeze
+# 50% utilization of the top's routed cells (458,858 um2), the four strips
+# (600,410 um2) and the four partitions at their outline (4 x 1.795 mm2) gives
+# a core of 16.48 mm2 at 1.6:1, about 5135 x 3209 um, long side east-west, and
+# about 16.61 mm2 of die with its margin.
+[[goal]]
+figure = "die_area_um2"
+min = 16400000
+max = 16820000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.57
+max = 1.63

@@ -5,6 +5,7 @@ set ::env(CORNERS) "slow_1p08V_125C fast_1p32V_m40C"
 set design_input $::env(OUT_DIR)/place.odb
 source flow/setup.tcl
 source flow/ofe_part/timing.tcl
+source flow/clock_balance.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slow [lindex $corners 0]
@@ -94,67 +95,22 @@ set root [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net clk
   -location [list $root_x $root_y] -buffer_name clock_input_buffer -net_name clock_input]]
 [[$root findITerm X] getNet] setSigType CLOCK
 
-# Find the head of the branch that clocks a sink: its clock gate, the bank
-# itself, or the root
-proc branch_head {sink} {
-  if {[[$sink getInst] isBlock]} {
-    return $sink
-  }
-  set net [$sink getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input ne "NULL"} {
-      return $input
-    }
-    set input [$inst findITerm A]
-    set net [$input getNet]
-  }
-  return root
-}
-
-# Delay the early branches
+# Buffer the clock gates, then delay the early branches (see the clock
+# balancing procedures)
 # The builder estimates each gated branch from its fanout, and here left the
 # large gated branches up to 0.4 ns ahead of the registers on the root. Each
 # branch whose latest sink is a whole buffer stage ahead of the latest sink of
-# the tree gets buffers in front of its head, measured at the slow corner. A
-# stage of sg13g2_buf_2 adds 0.09 to 0.11 ns there, so 0.12 ns is counted per
-# buffer to avoid overshooting. An outer bank's clock pin lies across the
-# inner bank from its buffer, so that buffer is a sg13g2_buf_8.
-set stage_delay 0.12
-for {set pass 1} {$pass <= 4} {incr pass} {
-  estimate_parasitics -placement
-  set latest {}
-  dict for {pin times} [dict get [::clock_arrival::latencies {}] clk] {
-    set head [branch_head [sta::sta_to_db_pin $pin]]
-    set latency [expr {1e9 * [dict get $times $slow]}]
-    if {![dict exists $latest $head] || $latency > [dict get $latest $head]} {
-      dict set latest $head $latency
-    }
-  }
-  set tree_latest [tcl::mathfunc::max {*}[dict values $latest]]
-  set inserted 0
-  dict for {head latency} $latest {
-    if {$head eq "root"} {
-      continue
-    }
-    set count [expr {int(($tree_latest - $latency) / $stage_delay)}]
-    set box [$head getBBox]
-    set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
-    set head_name "[[$head getInst] getName]/[[$head getMTerm] getName]"
-    set cell [expr {[[$head getInst] isBlock] ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
-    for {set i 0} {$i < $count} {incr i} {
-      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins [get_pins $head_name] \
-        -location $location -buffer_name clock_delay_buffer -net_name clock_delay]]
-      [[$buffer findITerm X] getNet] setSigType CLOCK
-      incr inserted
-    }
-  }
-  puts [format "cts: balance pass %d, latest sink %.3f ns, %d buffers added" $pass $tree_latest $inserted]
-  if {$inserted == 0} {
-    break
-  }
-}
+# the tree gets buffers in front of its head, measured at the slow corner. An
+# outer bank's clock pin lies across the inner bank from its buffer, so that
+# buffer is a sg13g2_buf_8.
+buffer_clock_gates
+balance_branches $slow {}
+
+# Delay the early leaf clusters
+# The registers on the root's own tree arrived 0.3 ns ahead of the latest
+# gated branch after the branches were balanced, which widens the spread of
+# the partition's registers across the hierarchy by as much.
+balance_leaves $slow {} 0.05
 
 # Legalize the tree
 clear_channels

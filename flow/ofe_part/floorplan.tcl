@@ -36,22 +36,21 @@ if {[llength $banks] != 4} {
   error "floorplan: expected four window banks, found [llength $banks]"
 }
 
-# Size the core at 52% utilization, 1.5:1
-# The clock tree and timing repair add 15 to 20% to the cell area on this kit,
-# so 15% is reserved on top of the scan netlist.
-set utilization 0.52
-set aspect 1.5
-set repair_allowance 0.15
-set core_area [expr {($cell_area * (1.0 + $repair_allowance) + $macro_area) / $utilization}]
+# Lay the fixed outline
+# The core is 3379 sites by 286 rows, 1621.92 x 1081.08 um: 52% utilization of
+# the routed cells and banks of r16 at 1.5:1, as the specification's floorplan
+# section derives it. The die adds 16 sites and 2 rows of margin on each side.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {$site_width * ceil(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_width / $aspect / $row_height)}]
+set core_width [expr {3379 * $site_width}]
+set core_height [expr {286 * $row_height}]
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, banks %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, banks %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% of the core before repair" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

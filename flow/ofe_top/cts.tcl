@@ -208,7 +208,9 @@ foreach pair $pairs {
 set head_pin partition_clock_head/A
 estimate_parasitics -placement
 
-# Balance the gated branches and the strips within each hub, then the hubs
+# Buffer the clock gates (see the clock balancing procedures), then balance
+# the gated branches and the strips within each hub, then the hubs
+buffer_clock_gates
 balance_branches $slow {ofe_part}
 # The leaves are brought within 0.05 ns and a stage of the latest sink, since
 # sign-off holds the registers on port paths to 500 ps of the mean arrival,

@@ -40,23 +40,23 @@ if {[llength $parts] != 4 || [llength $strips] != 4} {
 set parts [lsort -index 0 -dictionary $parts]
 set strips [lsort -index 0 -dictionary $strips]
 
-# Size the core at 50% utilization, 1.6:1
-# Partitions and strips count as macros. The same 15% as in the partition is
-# kept for the clock tree and timing repair of the top's own cells.
-set utilization 0.50
-set aspect 1.6
-set repair_allowance 0.15
-set core_area [expr {($cell_area * (1.0 + $repair_allowance) + $macro_area) / $utilization}]
+# Lay the fixed outline
+# The core is 10698 sites by 849 rows, 5135.04 x 3209.22 um, long side
+# east-west: 50% utilization of r17's routed cells, the four strips and the
+# four partitions at their fixed outline, at 1.6:1, as the specification's
+# floorplan section derives it. The die adds 16 sites and 2 rows of margin on
+# each side.
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {$site_width * ceil(sqrt($core_area * $aspect) / $site_width)}]
-set core_height [expr {$row_height * ceil($core_width / $aspect / $row_height)}]
+set core_width [expr {10698 * $site_width}]
+set core_height [expr {849 * $row_height}]
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2, %.2f x %.2f um" \
-  $cell_area $macro_area $core_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% of the core before repair" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

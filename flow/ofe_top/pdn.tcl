@@ -36,23 +36,5 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
-# Block TopMetal1 over each partition for the top's signal routing
-# The partition uses TopMetal1 up to its edges. Its routing view carries no
-# obstruction on that layer (see the views setup), so the top states it here,
-# after the grid, whose vias reach the partitions' TopMetal1 supply pins.
-set block [ord::get_db_block]
-set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
-set blocked 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ofe_part"} {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $top_metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    incr blocked
-  }
-}
-if {$blocked != 4} {
-  error "pdn: blocked TopMetal1 over $blocked partitions, not 4"
-}
-
 write_db [file join $out_dir pdn.odb]
 report_stage pdn
