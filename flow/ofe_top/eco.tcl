@@ -298,6 +298,24 @@ foreach net [$block getNets] {
   }
 }
 
+# Route every trunk-rule net again with them
+# In r14 to r17 this stage's router left 82 to 85 clock nets in pieces, all
+# under the trunk rule and kept from the routing stage, and one reroute of
+# those nets from their guides joined them every time. Torn up here, they
+# are routed anew with the edited nets, in this route and in the late one.
+proc add_trunk_nets {touched_name} {
+  upvar $touched_name touched
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr count
+    }
+  }
+  return $count
+}
+puts "eco: [add_trunk_nets touched] trunk-rule nets to route anew"
+
 # Route the nets that the routing stage left in violation again too, when
 # they are few
 # A fresh route can clear a short that the router kept through its last
@@ -548,6 +566,9 @@ foreach inst $late_cells {
     }
   }
 }
+if {[dict size $late_touched] > 0} {
+  puts "eco: late round, [add_trunk_nets late_touched] trunk-rule nets to route anew"
+}
 dict for {name net} $late_touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -576,9 +597,13 @@ if {[dict size $late_touched] > 0} {
 # that the first had, so a third round routes the nets still in pieces
 # without their trunk rule, at the layers' default width, and names them.
 set rule_dropped {}
+set split_first -1
 for {set round 1} {$round <= 3} {incr round} {
   set split [split_nets $slow_spef]
   puts "eco: [llength $split] nets in pieces after routing: [lrange $split 0 9]"
+  if {$split_first < 0} {
+    set split_first [llength $split]
+  }
   if {[llength $split] == 0} {
     break
   }
@@ -648,6 +673,7 @@ report_stage eco
 report_stage_timing eco
 set channel [open [file join $out_dir eco.rpt] a]
 puts $channel "router_violations $violations"
+puts $channel "nets_in_pieces_before_mending $split_first"
 puts $channel "nets_in_pieces $split_left"
 puts $channel "trunk_rule_dropped [llength $rule_dropped]"
 puts $channel "slew_split_nets [llength $split_nets]"
