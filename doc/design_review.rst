@@ -8,15 +8,22 @@ the plan and recomputing its budgets. Findings S1 to S5 come from a second
 review of the level start, configuration and reset rules. The design was
 fixed for each finding, and no requirement was eased.
 
-The runs named below are runs of the testbench (``workload``, ``level_start``,
-``frames``, ``config``, ``resets``) or of the flow and the sign-off. A status of
-passed names the testbench run that shows it on the RTL of commit aba1440,
-where all nine runs pass in the sign-off's bench check. Rows that rest on the
-layout stay open until their flow run is recorded.
+The tests named below are runs of the testbench (``workload``, ``level_start``,
+``frames``, ``config``, ``resets``), of the project's own scripts, or of the
+flow and the sign-off. Sign-off's bench check runs all nine testbench runs. On
+the frozen RTL (commit f12cd6f) it passes at both levels, in run r16 for the
+partition and in run r17 for the top, with a tile interval of 66.46 cycles and
+a latency of 272 cycles. Each status names the run whose record shows the
+result.
+
+Rows that rest on the layout name r16 and r17. The flow has since fixed the
+outline of both levels and changed the partition's LEF and both clock trees
+(see *haapsalu-ofe specification*, sections "Floorplan" and "Flow"). No run
+with those changes is recorded yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 27 8 26 24 10
+   :widths: 4 23 7 22 20 24
 
    * - id
      - failing case
@@ -38,7 +45,7 @@ layout stay open until their flow run is recorded.
      - ``workload`` run with both streams at full rate across band boundaries
        (figure ``tile_interval_cycles``, limit 68). RTL assertion that the
        staging buffer never overflows.
-     - passed, ``workload``, 66.46 cycles
+     - Passed in r17 (sign-off's bench check, ``workload`` at 66.46 cycles)
    * - R2
      - With a fixed slot for each line, line 8b+8 can overwrite line 8b only
        behind the cutter, so that line completes with tile 239. Tile 0 of band
@@ -50,10 +57,10 @@ layout stay open until their flow run is recorded.
        b+1 is complete when tile 210 of band b is cut. A tile read takes up to
        eight cycles.
      - ``workload`` run over three full-width bands, with no interval above
-       68 from the second band on (largest 67, band boundaries included).
-       Model test in the ``frames`` run of the address sequence over all
-       bands of a level at W = 240 and W = 120.
-     - passed, ``workload`` and ``frames``
+       68 from the second band on, band boundaries included. Model test in
+       the ``frames`` run of the address sequence over all bands of a level
+       at W = 240 and W = 120.
+     - Passed in r17 (sign-off's bench check, ``workload`` and ``frames``)
    * - R3
      - At a level start, windows 0 to 3 fill idle partitions. Window 4 trickles
        into ``u_part0`` during search 0, and its last beat is accepted at
@@ -68,7 +75,8 @@ layout stay open until their flow run is recorded.
      - ``level_start`` run with the window source always valid from a level
        start, each vector at ``LATENCY`` (figure ``latency_cycles``, limit
        280).
-     - passed, ``level_start``, 272 cycles
+     - Passed in r17 (sign-off's bench check, ``level_start``, latency 272
+       cycles)
    * - R4
      - Over a bank only TopMetal1 runs vertically, 239 tracks over 784 um, and
        the clock may use only Metal4 and Metal5. Four banks stacked on one
@@ -83,10 +91,15 @@ layout stay open until their flow run is recorded.
        turn north and south between the strips and the cluster.
      - Global routing of each level without overflow, kept as a run record.
        Floorplan check in CI (macro orientation, channels, pin sides).
-     - open: the partition routes with no overflow (runs r07, r08) and the
-       floorplan check passes at both levels (r06, r07), but global routing of
-       the top still overflows (9,179 in r09, with the vector pins at the
-       partitions' east ends)
+     - Passed for routing. Neither level overflows in global routing (r16), the
+       top's router leaves no violation (r16, r17), and sign-off's routing and
+       DRC checks are clean (partition r16, top r17). The floorplan check is
+       recorded only on the top's placement of r06 (15 of 15 items, record
+       r05). CI runs it on the partition, and CI passed on commit e36e795, but
+       no run record keeps its output. It was not run on the top in r16 or
+       r17. The fixed outline and the partition's new LEF are not yet routed.
+       In r12 the partition's TopMetal1 obstruction, then over the whole block,
+       closed TopMetal2 over the partitions to the global router.
    * - R5
      - At the change from level 0 to level 1, the ``pix_tuser`` beat is
        accepted while 120 tiles of band 134 are still uncut. Switching the
@@ -101,7 +114,7 @@ layout stay open until their flow run is recorded.
      - ``frames`` run of two frames, each level 0 then level 1 at reduced
        width and height with a partial band, with a ring write and commit
        during the first frame and all vectors checked against the model.
-     - passed, ``frames``
+     - Passed in r17 (sign-off's bench check, ``frames``)
    * - R6
      - The release flip-flops of ``rst_n`` and ``ring_rst_n`` sit on the
        chains. When a 0 reaches a synchronizer's last stage during shift, it
@@ -112,8 +125,10 @@ layout stay open until their flow run is recorded.
        straight through, and both reset pins are held inactive in shift.
      - Scan shift simulation through all chains of both levels on the final
        netlists, with runs of 0 and 1 long enough to pass each synchronizer.
-     - open: passes on the partition's final netlist (8 chains, r08, r11) and
-       on the top's placed netlist; the top has no final netlist yet
+     - Passed. ``make scan-part`` on r16's final partition netlist (8 chains of
+       646 to 647 flops, runs of 663 zeros and 663 ones) and ``make scan-top``
+       on r17's final netlists of both levels (36 chains, longest 777 flops,
+       runs of 793 zeros and 793 ones) pass.
    * - R7
      - An SRAM clock pin clocked 1 ns early is already 1 ns of skew against
        its registers, beyond the 0.6 ns limit. The read paths close without
@@ -124,9 +139,15 @@ layout stay open until their flow run is recorded.
        the fast corner met with hold buffers.
      - Flat timing run, with skew over all registers and SRAM clock pins and
        setup on the SRAM read paths at the slow aged corner.
-     - open: the partition alone has 0.324 ns of skew with its banks'
-       clock pins within its register latencies (r11); flat timing needs the
-       routed top
+     - Open on skew, 0.826 ns against 0.6 ns over 23,673 clock pins at the slow
+       corner in r17's flat timing. The spread runs from a partition register
+       at 3.641 ns to the level control's gated registers at 4.468 ns, whose
+       branches kept balancing buffers that later steps had made surplus, and
+       the partition pairs' clock pins were 0.097 ns apart at r16's clock-tree
+       stage. No SRAM clock pin is at either end of the spread. Setup is met on
+       every path, SRAM reads included (worst +0.004 ns), and hold in both
+       modes (worst +0.012 ns). The clock-tree change for the skew, tried at
+       the clock-tree stage in r16's record, is not yet routed.
    * - S1
      - A level start copied the new set while up to eight tiles of the old
        level were still in the partitions, so the last tiles of the old level
@@ -138,7 +159,7 @@ layout stay open until their flow run is recorded.
        level-1 ``pix_tuser`` beat waiting from the moment level 0's last tile
        is cut, and each vector checked against the model with the bias of
        its level.
-     - passed, ``config``
+     - Passed in r17 (sign-off's bench check, ``config``)
    * - S2
      - Mode ``shift`` held ``scan_en`` at 1 by case analysis, so the capture
        paths between ring and core registers were timed in no mode.
@@ -148,9 +169,10 @@ layout stay open until their flow run is recorded.
        ring registers included. The asynchronous exception between the clocks
        applies only in ``func``.
      - Sign-off timing in mode ``shift`` at the fast corner.
-     - open: the constraints are changed and the partition is timed in
-       ``shift`` (r07); the top, where the ring registers are, is not yet
-       routed
+     - Passed. Sign-off's slack check meets setup and hold in ``shift`` at all
+       three corners on the partition of r16 (hold +0.103 ns, fast) and on the
+       top of r17 (hold +0.042 ns, fast, ``status[5]`` to ``config_set[0]``).
+       Flat timing of r17 also meets hold in ``shift`` (+0.012 ns, fast).
    * - S3
      - A level could start while software was halfway through writing its
        configuration, and run with a mix of old and new values.
@@ -160,7 +182,7 @@ layout stay open until their flow run is recorded.
      - ``config`` run that writes the next level's WIDTH without LINES or
        COMMIT while a level runs. The next level must wait for COMMIT and then
        run with the whole set.
-     - passed, ``config``
+     - Passed in r17 (sign-off's bench check, ``config``)
    * - S4
      - A core reset alone returned the core's sets to their reset values while
        the ring still held and reported the configuration that software had
@@ -170,7 +192,7 @@ layout stay open until their flow run is recorded.
        level start waits for it.
      - ``resets`` run with a core reset alone, after which the next level
        runs with the committed set.
-     - passed, ``resets``
+     - Passed in r17 (sign-off's bench check, ``resets``)
    * - S5
      - After a core reset in mid-window, the window source went on offering
        the rest of the old window. Those beats were taken as the new level's
@@ -182,4 +204,4 @@ layout stay open until their flow run is recorded.
      - ``resets`` run with a core reset in mid-window and the old window's
        rest offered afterwards, then all vectors of the next level checked
        against the model.
-     - passed, ``resets``
+     - Passed in r17 (sign-off's bench check, ``resets``)

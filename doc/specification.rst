@@ -489,6 +489,21 @@ are measured over all registers and SRAM clock pins of the flat design by the
 project's flat timing script. Clock trunks run on
 Metal4 and Metal5 at double width.
 
+The global router treats a net that ends on a clock gate's clock pin as a leaf
+net and may route it on any layer. In r16 (partition) and r17 (top) it ran 22
+such nets at each level partly off Metal4 and Metal5. The clock-tree stage of
+each level therefore places a ``sg13g2_buf_2`` beside the clock pin of every
+clock gate whose clock net reaches no register. The net above the buffer then
+reaches only buffer inputs and is kept to the clock layers, and the net into
+the gate stays within the routing tiles of its two pins. The branch balancing
+that follows counts the buffer's delay.
+
+After the branches are balanced, both clock-tree stages delay every early group
+of leaf sinks to within 0.05 ns and one buffer stage of the latest sink at the
+slow corner. In the partition the early groups are the registers on the root's
+own tree, which would otherwise arrive ahead of the gated branches and widen the
+spread of the partition's registers in the flat design.
+
 Crossings between the domains carry only two kinds of signal. The
 configuration set and its flags sit in a payload register that is held stable
 while a four-phase request and acknowledge pass through ``ofe_sync`` in each
@@ -560,9 +575,23 @@ Floorplan
 =========
 
 Utilization is the area of the standard cells and macros placed in a level
-over that level's core area. A partition counts as a macro at the top. The
-estimate for an average cell after scan and repair is 20 um2. The outline is
-set from the measured areas at RTL freeze.
+over that level's core area. A partition counts as a macro at the top.
+
+The outline of both levels is fixed. It is derived below from the routed areas
+of run r16 (partition) and run r17 (top), and the floorplan stages lay it as
+constants. The earlier flow sized each core from its synthesized area with 15%
+kept for the clock tree and repair, and the routed levels came out above their
+targets. The partition of r16 routed at 53.7% in a die of 1609.44 x 1081.08 um,
+and the top of r17 at 51.0% in a die of 5028.48 x 3148.74 um.
+
+Each core is laid on the site grid of 0.48-um sites and 3.78-um rows. Its
+height is the whole number of rows nearest to the height of a rectangle of the
+target aspect, and its width is the aspect times that height, rounded up to
+whole sites. The die adds 16 sites and 2 rows of margin on each side. Sign-off
+holds each die to the area and aspect ranges given below. The project's
+floorplan check measures the utilization of each placed level at its fixed
+outline and accepts from 6 points below the target to 2 above, since the clock
+tree and repair add cells after placement.
 
 Size
 ----
@@ -615,28 +644,34 @@ and the area includes the SRAMs of the level.
 No column count comes near the planned 17,000 cells for a partition.
 ``SAD_COLS`` = 12 is used because it is the nearest. The four partitions and
 the top then hold about 119,000 logic cells, against 79,000 in the estimate,
-while the top's own logic stays below its 11,000. With the measured area, a
-partition core at 52% is about 1.42 mm2 (about 1460 x 975 um at 1.5:1) instead
-of the 1.04 mm2 below, and the top grows with it. The tables below still give
-the planning estimates.
+while the top's own logic stays below its 11,000. The plan's estimate of
+20 um2 for an average cell gave a partition core of 1.04 mm2 and a top core of
+10.0 mm2. The outline is set from the routed areas instead, because scan, the
+clock tree and repair add cells after synthesis.
 
 Partition
 ---------
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 55 45
 
    * - item
-     - area (estimate)
-   * - 17,000 cells x 20 um2
-     - 0.34 mm2
+     - value
+   * - standard cells, routed (r16)
+     - 710,133 um2
    * - four banks, 784.48 x 64.36 um each
-     - 0.20 mm2
+     - 201,957 um2
    * - core at 52%
-     - 1.04 mm2
-   * - core at 1.5:1
-     - 1250 x 833 um
+     - 1,754,019 um2, about 1622 x 1081 um at 1.5:1
+   * - core on the site grid
+     - 3379 sites by 286 rows, 1621.92 x 1081.08 um
+   * - die
+     - 1637.28 x 1096.20 um, 1.795 mm2, aspect 1.494
+   * - sign-off range of the die
+     - 1.770 to 1.820 mm2, aspect 1.47 to 1.53
+
+On the laid core, r16's cells and banks come to 52.0%.
 
 Two banks stand at the north edge (R0, pins facing south) and two at the south
 edge (MX, pins facing north), flush with the west core edge and aligned in x, so
@@ -648,10 +683,11 @@ cross the inner bank, on TopMetal1, which has 239 tracks over the 784-um bank at
 a 3.28-um pitch.
 
 The two pairs with their channels take 2 x (2 x 64.36 + 40) = 337 um of the
-833-um height. The read register and the SAD columns are laid out bit-sliced in
-the band of about 496 um between the pairs. The staging buffer sits in the
-north-east corner beside the bus pins. The minimum unit, the output register
-and the credit pins sit at the east end of the south edge.
+1081-um core height. The read register and the SAD columns are laid out
+bit-sliced in the band of about 744 um between the pairs. The staging buffer
+sits in the north-east corner beside the bus pins. The minimum unit, the output
+register and the credit pins sit at the east end of the south edge, whose pins
+take its last 200 um.
 
 .. list-table::
    :header-rows: 1
@@ -674,27 +710,34 @@ Top
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 55 45
 
    * - item
-     - area (estimate)
-   * - four partitions at 1.04 mm2 each
-     - 4.17 mm2
-   * - four strips, 784.48 x 191.34 um each
-     - 0.60 mm2
-   * - 11,000 cells x 20 um2
-     - 0.22 mm2
+     - value
+   * - the top's own standard cells, routed (r17)
+     - 458,858 um2
+   * - four line-buffer strips, 784.48 x 191.34 um each
+     - 600,410 um2
+   * - four partitions at their fixed die, 1637.28 x 1096.20 um each
+     - 4 x 1,794,786 um2
    * - core at 50%
-     - 10.0 mm2
-   * - core at 1.6:1
-     - 4000 x 2500 um
+     - about 16.48 mm2
+   * - core on the site grid, 1.6:1, long side east-west
+     - 10698 sites by 849 rows, 5135.04 x 3209.22 um
+   * - die
+     - 5150.40 x 3224.34 um, 16.607 mm2, aspect 1.597
+   * - sign-off range of the die
+     - 16.40 to 16.82 mm2, aspect 1.57 to 1.63
 
-The partitions form a 2 x 2 cluster toward the east, 2 x 1250 + 40 = 2540 um
-wide and 2 x 833 + 40 = 1706 um tall with 40-um channels. That leaves about
-400 um for each of the north and south bus bands, and 4000 - 2540 - 784 = 676 um
-in x for the turn of the buses and the collector. ``u_part2`` and ``u_part3``
-are mirrored about the x axis, so the bus pins of each partition face its outer
-band and its vector pins face the horizontal channel.
+The partitions form a 2 x 2 cluster toward the east, with channels of 40 um
+rounded down to the grid (39.84 um between the columns, 37.80 um between the
+rows). The cluster is 3314.40 x 2230.20 um. A column of about 150 um east of it
+holds the collector, and the north and south bus bands are about 490 um deep.
+West of the cluster about 1670 um remain, 784.48 um for the strips and about
+886 um in which the buses turn and the bus stages stand at the west ends of
+their bands. ``u_part2`` and ``u_part3`` are mirrored about the x axis, so the
+bus pins of each partition face its outer band and its vector pins face the
+horizontal channel.
 
 ::
 
@@ -728,9 +771,9 @@ collector. ``clk`` and ``rst_n`` enter from the south under the cluster's
 vertical channel.
 
 A narrower definition of utilization, cells over the area that the macros leave
-free, would give a core of 4.77 + 0.22 / 0.5 = 5.2 mm2, or 2890 x 1800 um at
-1.6:1. The cluster and the strips alone need 3324 um in x, so that definition is
-not used.
+free, would give a core of 7.78 + 0.46 / 0.5 = 8.70 mm2, or about 3730 x 2330 um
+at 1.6:1. The cluster and the strips alone need 4099 um in x, so that definition
+is not used.
 
 Power grid and IR drop
 ======================
@@ -739,9 +782,14 @@ The static IR-drop limit of 3% per rail covers both levels, whose drops add. It
 is shared as 1.5% in the partition and 1.5% at the top, each measured from the
 supply pins of its level.
 
-In the partition, the supply pins are on TopMetal1. Metal1 rails feed the rows,
-and Metal5 straps cross the banks' Metal4 supply pins. At the top, the grid
-reaches TopMetal2 and joins the partitions' TopMetal1 pins from above.
+In the partition, the supply pins are TopMetal1 straps. Metal1 rails feed the
+rows, and Metal5 straps cross the banks' Metal4 supply pins. At the top, Metal1
+rails reach upright TopMetal1 straps, which horizontal TopMetal2 straps cross,
+and the TopMetal2 straps are the top's supply pins. Over each partition the
+TopMetal2 straps reach the partition's TopMetal1 straps through vias, in the
+openings that the partition's LEF leaves in its TopMetal1 obstruction (see
+`Flow`_). The finishing stage cuts the top's own TopMetal1 straps over the
+partitions and keeps only the vias on the partitions' supply pins.
 
 Flow
 ====
@@ -763,13 +811,14 @@ new one. A stage reruns when the content of its inputs changes.
        and keeps register names. The top is synthesized with ``ofe_part`` as a
        black box.
    * - floorplan
-     - Sets the core from the measured area, places the macros and pins by
-       query, and builds the power grid and tap cells.
+     - Lays the fixed outline, places the macros and pins by query, and
+       builds the power grid.
    * - placement
      - Replaces flip-flops with scan flip-flops, places globally, stitches the
        chains by location, repairs the design and legalizes it.
    * - clock tree
-     - Builds the tree with its trunks on Metal4 and Metal5 at double width.
+     - Builds the tree with its trunks on Metal4 and Metal5 at double width,
+       buffers the clock gates, and balances the branches and the leaves.
    * - routing
      - Routes globally and in detail, and repairs antennas.
    * - repair (partition)
@@ -783,8 +832,15 @@ new one. A stage reruns when the content of its inputs changes.
      - Extracts parasitics and writes the hand-off views.
 
 ``ofe_part`` is built first. It gives the top its LEF, one Liberty view for each
-corner (each written by a separate OpenROAD run) and its GDS. The top is then
-built with the four partitions as macros. The flat timing script reads both
+corner (each written by a separate OpenROAD run) and its GDS. The LEF obstructs
+each layer that the partition uses over the whole block, except that the
+TopMetal1 obstruction leaves the supply straps open, each widened by the
+layer's minimum spacing of 1.64 um. Every other TopMetal1 shape of the
+partition keeps at least that spacing from the straps and stays covered. The
+top reads this LEF unchanged. Up to run r17 the top read a copy of it without
+the TopMetal1 obstruction and blocked that layer over each partition itself,
+which sign-off reported as a difference from the partition's LEF. The top is
+then built with the four partitions as macros. The flat timing script reads both
 levels' netlists and parasitics together.
 
 Verification
