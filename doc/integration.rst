@@ -113,6 +113,11 @@ In mode ``shift`` only ``test_mode`` is held by case analysis. ``scan_en`` is
 left free, so both shift and capture are timed on ``clk`` with hold. The port
 budgets in shift are given with the ports.
 
+Change ``scan_en`` only while ``test_mode`` is 1, after a rising edge of
+``clk`` and at least four core clock periods (33.668 ns) before the next one.
+The flow times paths from ``scan_en`` over four core cycles in ``func``, and the
+scan shift simulation asserts this at every change.
+
 The SRAMs are not on the chains, and their BIST ports are tied off (see
 `SRAMs`_).
 

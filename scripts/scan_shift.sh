@@ -54,7 +54,9 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $define \
   > $OUT/build.log 2>&1 || { tail -20 $OUT/build.log; exit 1; }
 
 # Shift every chain and check it
-# SCAN_PLUSARGS goes to the bench (+seed=N, or +test_mode=0 to show the reset hazard).
+# SCAN_PLUSARGS goes to the bench (+seed=N, +test_mode=0 to show the reset
+# hazard, or +scan_en_lead_ns=N to move the scan_en change to N ns before the
+# next clk edge).
 echo "scan: running"
 $OUT/obj/scan_shift +chains=$OUT/chains.txt ${SCAN_PLUSARGS:-} | tee $OUT/run.log || status=1
 grep -q '^SCAN SHIFT PASS$' $OUT/run.log || status=1

@@ -10,6 +10,8 @@ module scan_shift_tb;
   localparam int CHAINS = 8;
 `endif
   localparam real SHIFT_PERIOD_NS = 40.0;
+  localparam real CORE_PERIOD_NS = 8.417;
+  localparam real SCAN_EN_SETTLE_NS = 4 * CORE_PERIOD_NS;
   localparam int MAX_LENGTH = 4096;
   localparam int MAX_CYCLES = 5 * (MAX_LENGTH + 16);
   localparam int REPORTED_MISSES = 4;
@@ -80,6 +82,46 @@ module scan_shift_tb;
 `endif
 
   always #(SHIFT_PERIOD_NS / 2) clk = ~clk;
+
+  // Check every change of scan enable
+  // Flag a change of scan_en made with test_mode low, on a rising edge of clk,
+  // or less than four core periods (33.668 ns) ahead of the next rising edge.
+  // The function constraints give paths from scan_en four core periods for
+  // setup and check their hold against the edge before the change.
+  realtime last_rise = -1.0;
+  logic scan_en_seen = 1'b0;
+  realtime scan_en_change;
+  bit scan_en_pending;
+  int scan_en_changes;
+  int scan_en_errors;
+
+  always @(posedge clk) begin
+    if (scan_en_pending && $realtime - scan_en_change < SCAN_EN_SETTLE_NS) begin
+      $display("scan: ERROR, scan_en changed at %0.3f ns, only %0.3f ns ahead of the clk edge at %0.3f ns, under four core periods (%0.3f ns)",
+               scan_en_change, $realtime - scan_en_change, $realtime, SCAN_EN_SETTLE_NS);
+      scan_en_errors++;
+    end
+    scan_en_pending = 1'b0;
+    last_rise = $realtime;
+  end
+
+  // Skip events that leave the value as it was, such as the one at time 0
+  always @(scan_en) begin
+    if (scan_en !== scan_en_seen) begin
+      scan_en_seen = scan_en;
+      scan_en_changes++;
+      if (test_mode !== 1'b1) begin
+        $display("scan: ERROR, scan_en changed at %0.3f ns with test_mode %b", $realtime, test_mode);
+        scan_en_errors++;
+      end
+      if ($realtime == last_rise) begin
+        $display("scan: ERROR, scan_en changed at %0.3f ns on a rising edge of clk", $realtime);
+        scan_en_errors++;
+      end
+      scan_en_change = $realtime;
+      scan_en_pending = 1'b1;
+    end
+  end
 
   int length [CHAINS];
   bit inverted [CHAINS];
@@ -165,6 +207,7 @@ module scan_shift_tb;
   initial begin
     int reported;
     int test_mode_value;
+    real lead;
     read_chains();
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -181,11 +224,26 @@ module scan_shift_tb;
     $display("scan: %0d chains, longest %0d flops, test_mode %0b, clk at %0.1f ns",
              CHAINS, longest, test_mode, SHIFT_PERIOD_NS);
 
+    // Let a bad input move the scan enable change closer to its clock edge
+    // By default scan_en changes 6 ns after a rising edge, beyond the clock
+    // insertion limit of 5.1 ns and still four core periods ahead of the next.
+    if (!$value$plusargs("scan_en_lead_ns=%f", lead)) begin
+      lead = 34.0;
+    end
+    if (lead <= 0.0 || lead > SHIFT_PERIOD_NS) begin
+      $fatal(1, "scan: +scan_en_lead_ns=%0.3f is outside 0 to %0.1f ns", lead, SHIFT_PERIOD_NS);
+    end
+    $display("scan: scan_en changes %0.3f ns ahead of a rising edge of clk, %0.3f ns needed",
+             lead, SCAN_EN_SETTLE_NS);
+
     // Raise scan enable after a few capture cycles
     // The enable then reaches every scan multiplexer and clock gate as a live
     // signal, not as a constant that the simulator could fold away.
-    repeat (4) @(negedge clk);
-    scan_en = 1'b1;
+    repeat (4) @(posedge clk);
+    fork
+      #(SHIFT_PERIOD_NS - lead) scan_en = 1'b1;
+    join_none
+    @(negedge clk);
     $display("scan: shifting %0d cycles: %0d of 0, %0d of 1, %0d alternating, %0d random, %0d flush",
              cycles, run, run, run, run, longest);
 
@@ -238,10 +296,18 @@ module scan_shift_tb;
       end
     end
 
-    if (failures == 0) begin
+    // Report scan enable
+    if (scan_en_changes == 0) begin
+      $display("scan: scan_en never changed, so its timing went unchecked, FAIL");
+      scan_en_errors++;
+    end else begin
+      $display("scan: scan_en changes checked: %0d, errors: %0d", scan_en_changes, scan_en_errors);
+    end
+
+    if (failures == 0 && scan_en_errors == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
-      $display("SCAN SHIFT FAIL: %0d of %0d chains", failures, CHAINS);
+      $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d scan_en errors", failures, CHAINS, scan_en_errors);
     end
     $finish;
   end
