@@ -156,6 +156,180 @@ The corners are those named in *haapsalu-ofe specification*, section
 "Hierarchy and names". Setup is signed off at the slow corner with the aging
 derate, and hold at the fast corner on fresh silicon.
 
+Views
+=====
+
+``make views`` writes the views of each level into ``build/views/ofe_part``
+and ``build/views/ofe_top``. They are made from the level's signed-off routed
+database (``build/<level>/finish.odb``) and from the GDS and the extracted
+parasitics that the finishing stage wrote beside it. A level whose database is
+missing or out of date is built first. Every OpenROAD run of the target is
+stamped on the content of its inputs, so it is repeated only when they change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - how it is made
+   * - ``<level>.gds``
+     - copy of the finishing stage's stream
+   * - ``<level>.lef``
+     - ``ofe_part``: copy of the abstract stage's LEF, the one that the top
+       was built with. ``ofe_top``: ``write_abstract_lef
+       -bloat_occupied_layers``, so every layer that the block uses is
+       obstructed except at its pins.
+   * - ``<level>_<corner>.lib``
+     - ``write_timing_model`` in an OpenROAD run that loads that corner alone
+       with its parasitics, because with several corners loaded every view
+       gets the slow delays. The partition's views are those of the abstract
+       stage.
+   * - ``<level>.v``
+     - ``write_verilog -remove_cells`` with the physical cells, without
+       supply connections
+   * - ``<level>_physical.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell
+   * - ``<level>_<corner>.spef``
+     - copy of the extracted parasitics
+   * - ``<level>_<mode>.sdc``
+     - the level's constraints, read in mode ``func`` or ``shift`` as the flow
+       reads them and written with ``write_sdc``
+   * - ``<level>_<mode>_clocks.txt``
+     - early and late clock arrival at the registers that the port budgets of
+       the constraints count from, with the mean arrival of all registers
+
+The physical cells are found by their LEF class. In this design they are the
+fill cells ``sg13g2_fill_1`` to ``sg13g2_fill_8`` and the antenna diodes
+``sg13g2_antennanp`` (2,890 in the top and 513 in each partition in r17). The
+kit has no tap or end cells, and the finishing stage places no decap cells.
+
+Note the following when you use the views:
+
+- The constraints are read at the slow corner, so they carry its derates,
+  the 6% aging derate included. At the fast corner only the 5% OCV applies.
+- The constraints count the port budgets from a register inside the block
+  (``-reference_pin``), so they apply to the block's own netlist. To time the
+  block from its Liberty view, add the register's arrival from the clocks
+  file to each input delay and take it off each output delay.
+- The Liberty views are nominal for their corner, because
+  ``write_timing_model`` leaves out the derates, port delays and loads of the
+  constraints. Your timing applies the derates to the views' delay arcs but
+  not to their setup and hold arcs. In r17 ``win_tvalid`` has 0.002 ns of
+  slack at the slow corner with the block's netlist and parasitics, and
+  0.501 ns from the Liberty view. They also list ``VDD`` and ``VSS`` as input
+  pins without timing.
+- To time a netlist with the SPEF, read the physical netlist. The SPEF also
+  names the antenna diodes, and with the netlist without physical cells 300
+  drivers of the r17 top are left partly unannotated.
+
+The last step of ``make views`` checks the top as you would integrate it. A
+fresh OpenROAD session reads the kit's technology and cell LEF and slow
+Liberty, the top's LEF, slow Liberty view and ``func`` constraints, and links
+a wrapper netlist that instantiates ``ofe_top`` (``tests/cases``). It moves
+each port budget of the constraints to the wrapper's port by the clock
+arrival of its reference register, leaves out the commands on objects inside
+the block, and times every port at the slow corner. Each port group of the
+top's sign-off limits, which hold the budgets of *haapsalu-ofe interface*,
+section "Ports", passes when every port meets the constraints with
+non-negative slack, the constraints leave the outside at least the budget, and
+every port is timed or held constant. A view that cannot be read, or a group
+that fails, fails the target. Setup in mode ``func`` is checked, since the
+Liberty views model that mode. Hold and mode ``shift`` are left to the
+block's sign-off.
+
+On r17's databases ``make views`` took 1 min 54 s with four threads, and the
+check gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 8 10 12 12 22
+
+   * - ports
+     - dir
+     - clock
+     - count
+     - budget (ns)
+     - slack (ns)
+     - outside (ns)
+     - worst port
+   * - ``win_*``
+     - in
+     - ``clk``
+     - 259
+     - 4.20
+     - 0.501
+     - 4.701
+     - ``win_tvalid``
+   * - ``win_*``
+     - out
+     - ``clk``
+     - 1
+     - 4.20
+     - 2.584
+     - 6.784
+     - ``win_tready``
+   * - ``pix_*``
+     - in
+     - ``clk``
+     - 35
+     - 3.40
+     - 0.524
+     - 3.924
+     - ``pix_tvalid``
+   * - ``pix_*``
+     - out
+     - ``clk``
+     - 1
+     - 3.40
+     - 3.582
+     - 6.982
+     - ``pix_tready``
+   * - ``vec_*``
+     - out
+     - ``clk``
+     - 35
+     - 3.80
+     - 3.425
+     - 7.225
+     - ``vec_first``
+   * - ``ring_in_*``
+     - in
+     - ``ring_clk``
+     - 9
+     - 20.00
+     - 28.297
+     - 48.297
+     - ``ring_in_data[6]``
+   * - ``ring_out_*``
+     - out
+     - ``ring_clk``
+     - 9
+     - 20.00
+     - 28.345
+     - 48.345
+     - ``ring_out_data[5]``
+   * - other
+     - in
+     - ``clk``, ``ring_clk``
+     - 40
+     - 3.40
+     - 2.024
+     - 5.424
+     - ``scan_in[8]``
+   * - other
+     - out
+     - ``clk``
+     - 36
+     - 3.40
+     - 1.817
+     - 5.217
+     - ``scan_out[15]``
+
+``test_mode`` is held constant in ``func`` and has no timing. To see the
+check fail, tighten a group's budget, for example
+``make views PORT_BUDGET='win_*=4.8'``, which fails ``win_*`` with 4.701 ns
+left outside in r17.
+
 Partition
 =========
 
