@@ -209,6 +209,13 @@ floorplan-check-top: $(TOP)/place.odb
 
 floorplan-check: floorplan-check-part floorplan-check-top
 
+# The same check on each level's final layout, where utilization is measured
+# at the fixed outline after the clock tree and repair
+.PHONY: floorplan-check-final
+floorplan-check-final: $(PART)/finish.odb $(TOP)/finish.odb
+	@LEVEL=ofe_part OUT_DIR=$(PART) PLACED_DB=$(PART)/finish.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@LEVEL=ofe_top OUT_DIR=$(TOP) PLACED_DB=$(TOP)/finish.odb $(OPENROAD) scripts/check_floorplan.tcl
+
 clean:
 	rm -rf $(QUAL) $(PART) $(TOP)
 
@@ -226,6 +233,8 @@ signoff: all
 	$(MAKE) scan-part || status=1; \
 	$(MAKE) scan-top || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) floorplan-check || status=1; \
+	$(MAKE) floorplan-check-final || status=1; \
 	signoff run signoff/ofe_part.toml || status=1; \
 	signoff run signoff/ofe_top.toml || status=1; \
 	exit $$status
@@ -292,3 +301,4 @@ flat-timing: $(QUAL)/setup.tcl
 	  done; \
 	done; \
 	exit $$status
+include views.mk
