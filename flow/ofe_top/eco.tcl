@@ -298,24 +298,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Route every trunk-rule net again with them
-# In r14 to r17 this stage's router left 82 to 85 clock nets in pieces, all
-# under the trunk rule and kept from the routing stage, and one reroute of
-# those nets from their guides joined them every time. Torn up here, they
-# are routed anew with the edited nets, in this route and in the late one.
-proc add_trunk_nets {touched_name} {
-  upvar $touched_name touched
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] $net
-      incr count
-    }
-  }
-  return $count
-}
-puts "eco: [add_trunk_nets touched] trunk-rule nets to route anew"
-
 # Route the nets that the routing stage left in violation again too, when
 # they are few
 # A fresh route can clear a short that the router kept through its last
@@ -566,9 +548,6 @@ foreach inst $late_cells {
     }
   }
 }
-if {[dict size $late_touched] > 0} {
-  puts "eco: late round, [add_trunk_nets late_touched] trunk-rule nets to route anew"
-}
 dict for {name net} $late_touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -596,6 +575,11 @@ if {[dict size $late_touched] > 0} {
 # In r14's fourth eco run the second round left the same 17 nets in pieces
 # that the first had, so a third round routes the nets still in pieces
 # without their trunk rule, at the layers' default width, and names them.
+# The nets in pieces are trunk-rule nets kept from the routing stage, and one
+# reroute from their guides joins them. Tearing up every trunk net before the
+# first route would avoid them, but reroutes the trunks among the finished
+# signal wiring: the partition's repair stage does so, and its trunk nets off
+# the clock layers rose from 17 to 33 in r18.
 set rule_dropped {}
 set split_first -1
 for {set round 1} {$round <= 3} {incr round} {
