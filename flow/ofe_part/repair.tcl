@@ -71,7 +71,15 @@ proc macro_pin_violators {} {
 }
 set dbu [$block getDbUnitsPerMicron]
 set pin_buffers 0
-dict for {name pin} [macro_pin_violators] {
+# Leave a tenth of each pin's load limit spare
+# This stage routes its nets again, which lengthened the read data net of
+# bank 1's A_DOUT[38] to 66.2 fF against the pin's 64 fF in r18's sign-off.
+# A limit on the design counts with the Liberty limit, the tighter of the two
+# binding, and is lifted once the pins are found.
+set_max_capacitance 0.0576 [current_design]
+set memory_pins [macro_pin_violators]
+set_max_capacitance 1.0 [current_design]
+dict for {name pin} $memory_pins {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -93,7 +101,10 @@ repair_timing -hold -hold_margin 0.05
 # routed nets have parasitics (EST-0027), and a fanout buffer that it put on the
 # SAD columns' clock-gate enables reached 1.01 ns once routed. These nets are
 # estimated from placement, and a buffer whose net is over 0.9 ns at the slow
-# corner is sized up until the net is under.
+# corner is sized up until the net is under. A net into a memory pin is held
+# to 0.3 ns. In r18 six of repair_design's wire buffers (sg13g2_buf_1) drove
+# bank 1's A_DIN pins over 520 um, estimated at 0.845 ns and routed at up to
+# 1.136 ns against the pins' 0.595 ns, a third above the estimate.
 proc net_slew {net corner} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -104,6 +115,7 @@ proc net_slew {net corner} {
 estimate_parasitics -placement
 set slow_corner [lindex $corners 0]
 set slew_target 0.9
+set memory_slew_target 0.3
 set sized 0
 foreach net [$block getNets] {
   set name [$net getName]
@@ -113,8 +125,14 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
     continue
   }
+  set target $slew_target
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      set target $memory_slew_target
+    }
+  }
   set slew [net_slew $net $slow_corner]
-  if {$slew <= $slew_target} {
+  if {$slew <= $target} {
     continue
   }
   set driver [[$net getFirstOutput] getInst]
@@ -128,7 +146,7 @@ foreach net [$block getNets] {
     if {$larger > $size} {
       replace_cell [get_cells [$driver getName]] sg13g2_buf_$larger
       set new_slew [net_slew $net $slow_corner]
-      if {$new_slew <= $slew_target} {
+      if {$new_slew <= $target} {
         break
       }
     }
