@@ -177,6 +177,13 @@ proc split_slow_nets {block corner} {
     lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
     set location [list [expr {($sum_x / [llength $loads] + $driver_x) / 2.0 / $dbu}] \
       [expr {($sum_y / [llength $loads] + $driver_y) / 2.0 / $dbu}]]
+    # Put the buffer beside a delay cell
+    # A hold delay cell has one drive only. In r18 one (hold34600,
+    # sg13g2_dlygate4sd3_1) still drove 212 um at 1.54 ns after its net was
+    # split halfway, so here the buffer takes the whole wire.
+    if {[string match "sg13g2_dlygate*" [[$driver getMaster] getName]]} {
+      set location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]]
+    }
     insert_buffer -buffer_cell $split_cell -load_pins $loads -location $location \
       -buffer_name slew_eco_cell -net_name slew_eco_net
     lappend split_nets [$net getName]
@@ -235,18 +242,23 @@ foreach name $skipped {
 # short of hold at sign-off (u_ring.u_status_sync.stage1[3] into
 # u_level_ctrl.shadow_set[13] SCD, shift mode, slow corner). Each scan-in pin
 # of a core register fed straight by a ring register gets one delay cell;
-# shift's 40 ns period leaves the setup for it.
+# shift's 40 ns period leaves the setup for it. The ring's reset
+# synchronizer counts as a ring register: in r18 its first stage reached
+# pt_credit[0] SCD 0.131 ns short of hold in flat timing (shift, slow).
+proc ring_register {name} {
+  return [expr {[string match "u_ring.*" $name] || [string match "u_ring_reset.*" $name]}]
+}
 set scan_hops {}
 foreach inst [$block getInsts] {
   set scan_in [$inst findITerm SCD]
-  if {$scan_in eq "NULL" || [string match "u_ring.*" [$inst getName]]} {
+  if {$scan_in eq "NULL" || [ring_register [$inst getName]]} {
     continue
   }
   set net [$scan_in getNet]
   if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
-  if {[string match "u_ring.*" [[[$net getFirstOutput] getInst] getName]]} {
+  if {[ring_register [[[$net getFirstOutput] getInst] getName]]} {
     lassign [$scan_in getAvgXY] found x y
     insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin [$scan_in getName]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
