@@ -16,10 +16,9 @@ partition and in run r17 for the top, with a tile interval of 66.46 cycles and
 a latency of 272 cycles. Each status names the run whose record shows the
 result.
 
-Rows that rest on the layout name r16 and r17. The flow has since fixed the
-outline of both levels and changed the partition's LEF and both clock trees
-(see *haapsalu-ofe specification*, sections "Floorplan" and "Flow"). No run
-with those changes is recorded yet.
+Rows that rest on the layout name the run that covers them, r19 for the
+layout at the fixed outline (see *haapsalu-ofe specification*, sections
+"Floorplan" and "Flow"), where the record names a later run.
 
 .. list-table::
    :header-rows: 1
@@ -91,15 +90,14 @@ with those changes is recorded yet.
        turn north and south between the strips and the cluster.
      - Global routing of each level without overflow, kept as a run record.
        Floorplan check in CI (macro orientation, channels, pin sides).
-     - Passed for routing. Neither level overflows in global routing (r16), the
-       top's router leaves no violation (r16, r17), and sign-off's routing and
-       DRC checks are clean (partition r16, top r17). The floorplan check is
-       recorded only on the top's placement of r06 (15 of 15 items, record
-       r05). CI runs it on the partition, and CI passed on commit e36e795, but
-       no run record keeps its output. It was not run on the top in r16 or
-       r17. The fixed outline and the partition's new LEF are not yet routed.
+     - Passed. At the fixed outline neither level overflows in global
+       routing (r18), and sign-off's routing, DRC and LVS checks are clean at
+       both levels (r19).
+       The floorplan check passes on both levels, placed and final (partition
+       8 of 8 items, top 15 of 15, r19).
        In r12 the partition's TopMetal1 obstruction, then over the whole block,
-       closed TopMetal2 over the partitions to the global router.
+       closed TopMetal2 over the partitions to the global router. The LEF of
+       r18 closes it again, with no overflow at the top.
    * - R5
      - At the change from level 0 to level 1, the ``pix_tuser`` beat is
        accepted while 120 tiles of band 134 are still uncut. Switching the
@@ -139,15 +137,13 @@ with those changes is recorded yet.
        the fast corner met with hold buffers.
      - Flat timing run, with skew over all registers and SRAM clock pins and
        setup on the SRAM read paths at the slow aged corner.
-     - Open on skew, 0.826 ns against 0.6 ns over 23,673 clock pins at the slow
-       corner in r17's flat timing. The spread runs from a partition register
-       at 3.641 ns to the level control's gated registers at 4.468 ns, whose
-       branches kept balancing buffers that later steps had made surplus, and
-       the partition pairs' clock pins were 0.097 ns apart at r16's clock-tree
-       stage. No SRAM clock pin is at either end of the spread. Setup is met on
-       every path, SRAM reads included (worst +0.004 ns), and hold in both
-       modes (worst +0.012 ns). The clock-tree change for the skew, tried at
-       the clock-tree stage in r16's record, is not yet routed.
+     - Open on skew and on the flat setup margin. In r19's flat timing the
+       spread over 23,673 clock pins at the slow corner is 0.601 ns in func
+       and 0.667 ns in shift (r17: 0.826 ns), from ``level_tiles[5]`` at
+       3.798 ns (in shift the ring registers at 3.731 ns) to a line-buffer
+       capture register at 4.399 ns. No SRAM clock pin is at either end of
+       the spread. Hold is met in both modes (worst +0.042 ns); setup misses
+       by 0.026 ns on ``pw_credit[3]`` to ``win_tready``, not an SRAM read.
    * - S1
      - A level start copied the new set while up to eight tiles of the old
        level were still in the partitions, so the last tiles of the old level
