@@ -70,7 +70,7 @@ $(TOP)/synth.v: $(TOP)/synth.md5
 	LEVEL=ofe_top OUT_DIR=$(TOP) SAD_COLS=$(SAD_COLS) $(FLOW_ENV) $(YOSYS) -l $(TOP)/synth.log -c flow/synth.tcl
 
 # Partition physical stages
-PART_COMMON := flow/setup.tcl constraints/ofe_part.sdc constraints/ofe_qual.sdc $(SIGNOFF_SDC) $(QUAL_OUT)
+PART_COMMON := flow/setup.tcl flow/common.tcl constraints/ofe_part.sdc constraints/ofe_qual.sdc $(SIGNOFF_SDC) $(QUAL_OUT)
 
 define part_stage
 $(PART)/$(1).md5: $(2) $(PART_COMMON) FORCE
@@ -150,7 +150,7 @@ part-clocks: $(PART)/clock_report.ok $(PART)/clock_slew_func.ok $(PART)/clock_sl
 # Top physical stages
 # The partition enters by its abstract, one LEF and a Liberty view a corner.
 PART_VIEWS := $(PART)/ofe_part.lef $(foreach corner,$(CORNERS),$(PART)/ofe_part_$(corner).lib)
-TOP_COMMON := flow/setup.tcl flow/ofe_top/views.tcl constraints/ofe_top.sdc constraints/ofe_qual.sdc \
+TOP_COMMON := flow/setup.tcl flow/common.tcl flow/ofe_top/views.tcl constraints/ofe_top.sdc constraints/ofe_qual.sdc \
   $(SIGNOFF_SDC) $(QUAL_OUT) $(PART_VIEWS)
 TOP_ENV = QUAL_SETUP=flow/ofe_top/views.tcl KIT_SETUP=$(QUAL)/setup.tcl PART_DIR=$(PART) THREADS=$(THREADS)
 

@@ -1,4 +1,29 @@
-# Clock branch balancing, shared by the levels' clock-tree stages
+# Clock tree procedures shared by the levels' clock-tree stages
+
+# List the cells up the clock path above a pin, nearest first, through each
+# cell's A or CLK input, up to the port or a cell with neither input, or up to
+# a number of cells
+proc clock_cells_above {iterm {limit -1}} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength $cells] != $limit} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $cells
+}
 
 # Find the head of the branch that clocks a sink: its clock gate, the macro
 # itself, or the root
@@ -6,20 +31,37 @@ proc branch_head {sink} {
   if {[[$sink getInst] isBlock]} {
     return $sink
   }
-  set net [$sink getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
+  foreach inst [clock_cells_above $sink] {
     set input [$inst findITerm CLK]
     if {$input ne "NULL"} {
       return $input
     }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return root
-    }
-    set net [$input getNet]
   }
   return root
+}
+
+# Drive the clock from a sg13g2_buf_16 at the clock pin, 10 um inside the
+# core, and return its output net and its place in um
+proc buffer_clock_input {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_box [[$block findBTerm clk] getBBox]
+  set core [$block getCoreArea]
+  set root_x [expr {double([$pin_box xCenter]) / $dbu}]
+  set root_y [expr {double([$core yMin]) / $dbu + 10.0}]
+  set root [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net clk \
+    -location [list $root_x $root_y] -buffer_name clock_input_buffer -net_name clock_input]]
+  set clock_input [[$root findITerm X] getNet]
+  $clock_input setSigType CLOCK
+  return [list $clock_input $root_x $root_y]
+}
+
+# Legalize the tree and report it
+proc legalize_and_report_tree {} {
+  detailed_placement
+  estimate_parasitics -placement
+  report_stage cts_tree
+  report_stage_timing cts_tree
 }
 
 # Put a chain of buffers in front of some load pins of one net, at a place
@@ -89,20 +131,10 @@ proc head_load_pin {head} {
 # Find the hub above a sink or a branch head: the buffer named clock_hub_*,
 # or a clone of it that the builder made, that its clock passes, or none
 proc branch_hub {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
-    set inst [$driver getInst]
+  foreach inst [clock_cells_above $iterm] {
     if {[string match "*clock_hub_*" [$inst getName]]} {
       return [$inst findITerm A]
     }
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL"} {
-      return none
-    }
-    set net [$input getNet]
   }
   return none
 }
@@ -326,13 +358,7 @@ proc repair_clock_slew {corner limit} {
 # floor gets a buffer stage in front of them. Latencies are at the given
 # corner; sinks of the cells named in skip are left out.
 proc balance_buffer_above {sink} {
-  set net [$sink getNet]
-  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
+  foreach inst [clock_cells_above $sink 40] {
     set name [$inst getName]
     if {[string match "clock_delay_buffer*" $name]} {
       return $inst
@@ -340,14 +366,6 @@ proc balance_buffer_above {sink} {
     if {[string match "*clock_hub_*" $name] || [string match "clock_trunk_*" $name] || [string match "clock_input*" $name]} {
       return NULL
     }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      return NULL
-    }
-    set net [$input getNet]
   }
   return NULL
 }

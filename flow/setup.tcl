@@ -1,6 +1,7 @@
 # Common setup of the physical stages
 
 source $::env(QUAL_SETUP)
+source flow/common.tcl
 set level $::env(LEVEL)
 set out_dir $::env(OUT_DIR)
 set threads $::env(THREADS)
@@ -47,16 +48,7 @@ if {[regexp {WARNING STA-[0-9]+\][^\n]*not found} $sdc_messages]} {
 }
 
 # Set wire parasitics for estimates
-dict for {layer values} $qual(layer_rc) {
-  set_layer_rc -layer $layer -resistance [dict get $values res] -capacitance [dict get $values cap]
-}
-dict for {via values} $qual(via_res) {
-  if {$via ne "Cont"} {
-    set_layer_rc -via $via -resistance [dict get $values res]
-  }
-}
-set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_wire_parasitics
 
 # Route signals up to the level's top layer, once tracks exist
 # The partition stops at TopMetal1, so that the top can cross it on TopMetal2.

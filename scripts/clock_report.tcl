@@ -34,31 +34,6 @@ foreach pin [all_registers -clock_pins] {
   dict set sinks [sta::sta_to_db_pin $pin] 1
 }
 
-# List a net's wire segments by layer and box, and count its vias
-proc net_segments {net} {
-  set segments {}
-  set vias 0
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return [list $segments $vias]
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        incr vias
-        continue
-      }
-      lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return [list $segments $vias]
-}
-
 # List the routing tiles under a box, widened by a number of tiles
 proc box_tiles {x0 y0 x1 y1 {reach 0}} {
   global tile

@@ -87,13 +87,7 @@ clear_channels
 # Drive the trunk from a buffer at the clock pin
 # The builder puts its root at the middle of the sinks, 550 um from the pin, and
 # a sg13g2_buf_2 in the top would then drive that wire at 0.44 ns of slew.
-set pin_box [[$block findBTerm clk] getBBox]
-set core [$block getCoreArea]
-set root_x [expr {double([$pin_box xCenter]) / $dbu}]
-set root_y [expr {double([$core yMin]) / $dbu + 10.0}]
-set root [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net clk \
-  -location [list $root_x $root_y] -buffer_name clock_input_buffer -net_name clock_input]]
-[[$root findITerm X] getNet] setSigType CLOCK
+buffer_clock_input
 
 # Buffer the clock gates, then delay the early branches (see the clock
 # balancing procedures)
@@ -114,10 +108,7 @@ balance_leaves $slow {} 0.05
 
 # Legalize the tree
 clear_channels
-detailed_placement
-estimate_parasitics -placement
-report_stage cts_tree
-report_stage_timing cts_tree
+legalize_and_report_tree
 
 # Read the constraints again now that the tree is built
 # Port budgets then count from the registers' mean clock arrival.
@@ -131,18 +122,9 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # Repair setup at the slow corner and hold at both
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.05
+repair_setup_and_hold
 
 # Legalize
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+legalize_placement
 
-estimate_parasitics -placement
-report_tns -digits 3
-report_wns -digits 3
-write_db [file join $out_dir cts.odb]
-report_stage cts
-report_stage_timing cts
+save_timed_stage cts

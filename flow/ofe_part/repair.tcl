@@ -27,14 +27,8 @@ foreach corner $corners {
 }
 
 # Record each cell's place and size, and each net's pin count
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set pins {}
-foreach net [$block getNets] {
-  dict set pins [$net getName] [llength [$net getITerms]]
-}
+set placed [record_cells]
+set pins [record_pin_counts]
 
 # Repair slew and load, then setup at the slow corner and hold at both
 # The global router starts only after the repair, since the resizer fails
@@ -93,8 +87,7 @@ dict for {name pin} $memory_pins {
   incr pin_buffers
 }
 puts "repair: $pin_buffers buffers at memory pins"
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.05
+repair_setup_and_hold
 
 # Size up the buffers on the nets that the repair made
 # The resizer sees no wire on a net that it creates or splits, since only the
@@ -105,13 +98,6 @@ repair_timing -hold -hold_margin 0.05
 # to 0.3 ns. In r18 six of repair_design's wire buffers (sg13g2_buf_1) drove
 # bank 1's A_DIN pins over 520 um, estimated at 0.845 ns and routed at up to
 # 1.136 ns against the pins' 0.595 ns, a third above the estimate.
-proc net_slew {net corner} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set worst [expr {max($worst, [pin_slew [sta::find_pin [$iterm getName]] $corner])}]
-  }
-  return $worst
-}
 estimate_parasitics -placement
 set slow_corner [lindex $corners 0]
 set slew_target 0.9
@@ -160,40 +146,13 @@ puts "repair: $sized buffers sized up on new nets"
 # Legalize the new and resized cells only
 # Every other cell is locked meanwhile, so that the clock tree and the routed
 # nets around the repair keep their wiring.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lindex [lock_kept_cells $placed] 1]
 adopt_new_cells
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+unlock_cells $locked
 
 # Find each net whose pins the repair changed or moved
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $pins $name] && [dict get $pins $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
-  }
-}
+set touched [touched_nets $placed $pins]
 # Route the nets that reach the partition's ports again too
 # The clock port's net kept its routed wiring in a trial and was left open
 # between the port and the input buffer, so every port's net is routed anew.
@@ -247,11 +206,7 @@ dict for {name item} $kept {
   incr restored
 }
 puts "repair: guides of $restored untouched nets kept"
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+remove_wiring $touched
 
 # Remove every clock net's wiring too, so that the detailed router routes the
 # clock nets afresh with their rule, as in the routing stage
@@ -284,20 +239,8 @@ foreach net [$block getNets] {
 }
 
 # Route those nets, then repair antennas and route again
-set drc_report [file join $out_dir repair_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  global_connect
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file [file join $out_dir repair_antennas.rpt]
+set violations [route_in_detail repair 64 3 64]
 global_connect
-
-# Count what the router left
-set channel [open $drc_report]
-set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
-close $channel
 puts "repair: $violations router violations"
 
 # Count the signal nets with two or more pins and no wiring
@@ -312,12 +255,4 @@ foreach net [$block getNets] {
 }
 puts "repair: $unrouted nets without wiring"
 
-# Save before extraction, which drops the router's patches
-write_db [file join $out_dir repair.odb]
-extract_corners repair
-report_stage repair
-report_stage_timing repair
-set channel [open [file join $out_dir repair.rpt] a]
-puts $channel "router_violations $violations"
-puts $channel "unrouted_nets $unrouted"
-close $channel
+save_routed_stage repair [list router_violations $violations unrouted_nets $unrouted]

@@ -34,29 +34,13 @@ detailed_placement
 puts "route: $diodes input diodes"
 
 # Put the clock trunks on Metal4 and Metal5 at double width
-# A trunk is a clock net that reaches no register or bank clock pin. The global
-# router keeps clock nets of that kind to the clock layers.
+# The sinks are the register and bank clock pins.
 source $qual(ndr)
 set sinks {}
 foreach pin [all_registers -clock_pins] {
   dict set sinks [get_full_name $pin] 1
 }
-set trunks 0
-foreach net [sta::find_all_clk_nets] {
-  $net setSigType CLOCK
-  set leaf 0
-  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-    if {[dict exists $sinks [get_full_name $pin]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {!$leaf} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunks
-  }
-}
-set_routing_layers -clock Metal4-Metal5
+set trunks [assign_trunk_rule $sinks]
 puts "route: $trunks clock trunk nets"
 
 # Derate the routing layers
@@ -79,44 +63,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.05
+repair_setup_and_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 # Repair antennas on the global routes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
-global_connect
 
-estimate_parasitics -global_routing
-write_db [file join $out_dir global_route.odb]
-report_stage global_route
-report_stage_timing global_route
+save_global_route
 
 # Route in detail, then repair the antennas that the router left and route
 # again
-set drc_report [file join $out_dir route_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  global_connect
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file [file join $out_dir route_antennas.rpt]
-
-# Count what the router left
-set channel [open $drc_report]
-set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
-close $channel
+set violations [route_in_detail route 64 3 64]
 puts "route: $violations router violations"
 
-# Save before extraction, which drops the router's patches
-write_db [file join $out_dir route.odb]
-extract_corners route
-report_stage route
-report_stage_timing route
-set channel [open [file join $out_dir route.rpt] a]
-puts $channel "router_violations $violations"
-close $channel
+save_routed_stage route [list router_violations $violations]

@@ -23,6 +23,15 @@ proc pin_slew {pin corner} {
   return $worst
 }
 
+# Give the worst slew over a net's pins at one corner, in ns
+proc net_slew {net corner} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set worst [expr {max($worst, [pin_slew [sta::find_pin [$iterm getName]] $corner])}]
+  }
+  return $worst
+}
+
 # Write the paths of a stage and add its timing and clock figures to its report
 # Setup is read at the slow corner and hold at both, since the banks' hold
 # time is longest at the slow corner.

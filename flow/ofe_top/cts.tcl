@@ -40,14 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 # Drive the clock from a buffer at the clock pin
-set pin_box [[$block findBTerm clk] getBBox]
-set core [$block getCoreArea]
-set root_x [expr {double([$pin_box xCenter]) / $dbu}]
-set root_y [expr {double([$core yMin]) / $dbu + 10.0}]
-set root [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net clk \
-  -location [list $root_x $root_y] -buffer_name clock_input_buffer -net_name clock_input]]
-set clock_input [[$root findITerm X] getNet]
-$clock_input setSigType CLOCK
+lassign [buffer_clock_input] clock_input root_x root_y
 
 # Make a clock buffer with a new output net
 proc clock_buffer {name master x y input_net} {
@@ -331,10 +324,7 @@ trim_late_branches $slow {ofe_part} \
   [expr {[tcl::mathfunc::max {*}$part_pin_arrivals] + $part_late}] \
   [expr {[tcl::mathfunc::min {*}$part_pin_arrivals] + $part_early}]
 adopt_into_fences $block
-detailed_placement
-estimate_parasitics -placement
-report_stage cts_tree
-report_stage_timing cts_tree
+legalize_and_report_tree
 
 # Read the constraints again now that the tree is built
 # Port budgets then count from the registers' mean clock arrival.
@@ -348,19 +338,10 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.05
+repair_setup_and_hold
 
 # Legalize
 adopt_into_fences $block
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+legalize_placement
 
-estimate_parasitics -placement
-report_tns -digits 3
-report_wns -digits 3
-write_db [file join $out_dir cts.odb]
-report_stage cts
-report_stage_timing cts
+save_timed_stage cts

@@ -19,14 +19,8 @@ foreach corner $corners {
 }
 
 # Record each cell's place and size, and each net's pin count
-set placed {}
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set pins {}
-foreach net [$block getNets] {
-  dict set pins [$net getName] [llength [$net getITerms]]
-}
+set placed [record_cells]
+set pins [record_pin_counts]
 
 # Start the incremental global route ahead of any edit
 set_routing_layers -clock Metal4-Metal5
@@ -37,13 +31,6 @@ global_route -start_incremental
 # such a net can come out slow once routed. With the extracted parasitics read
 # here, each driver of a signal net over the target at the slow
 # corner takes the next larger drive of its function until the net is under.
-proc net_slew {net corner} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    set worst [expr {max($worst, [pin_slew [sta::find_pin [$iterm getName]] $corner])}]
-  }
-  return $worst
-}
 # A net into a line-buffer strip or bank has the SRAM's own input limit,
 # 0.595 ns at the slow corner, where r15's first eco run left 34 strip data
 # pins over (worst 0.958 ns, on the nets fed along the pin channels); such a
@@ -269,45 +256,23 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $scan_hops] scan hops from the ring into the core delayed: $scan_hops"
 
 # Legalize the new and resized cells only
-set new_cells {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 1] ne [[$inst getMaster] getName]} {
-    lappend new_cells $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+lassign [lock_kept_cells $placed] new_cells locked
 puts "eco: [llength $new_cells] new or resized cells" 
 if {[llength $new_cells] > 0} {
   detailed_placement
 }
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+unlock_cells $locked
 check_placement -verbose
 
 # Route the nets of the new, moved and resized cells again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $pins $name] && [dict get $pins $name] != [llength [$net getITerms]]} {
-    dict set touched $name $net
-  }
+set touched [touched_nets $placed $pins]
+
+# List the nets that a detailed router's report names
+proc violation_nets {drc_report} {
+  set channel [open $drc_report]
+  set names [lmap {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {set name}]
+  close $channel
+  return $names
 }
 
 # Route the nets that the routing stage left in violation again too, when
@@ -318,12 +283,10 @@ foreach net [$block getNets] {
 # tearing up every net at once would only restart the router's convergence;
 # there they stand for the floorplan to cure.
 set reroute_limit 20
-set channel [open [file join $out_dir route_drc.rpt]]
-set report [read $channel]
-close $channel
-set route_violations [llength [regexp -all -inline -line {^violation type} $report]]
+set route_report [file join $out_dir route_drc.rpt]
+set route_violations [router_violations $route_report]
 if {$route_violations <= $reroute_limit} {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+  foreach name [violation_nets $route_report] {
     foreach candidate [list $name [string map {\\ {}} $name]] {
       set net [$block findNet $candidate]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -335,11 +298,7 @@ if {$route_violations <= $reroute_limit} {
 } else {
   puts "eco: the routing stage left $route_violations violations, over $reroute_limit, so their nets are not torn up"
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+remove_wiring $touched
 global_route -end_incremental
 global_connect
 puts "eco: [dict size $touched] nets to route again"
@@ -354,16 +313,7 @@ if {[dict size $touched] > 0} {
   # follows
   # r15's first eco run kept 2 nets over the rule after one round (ratios
   # 233 and 209), so a second round follows when needed.
-  for {set round 1} {$round <= 2} {incr round} {
-    set antenna_nets [check_antennas]
-    puts "eco: $antenna_nets nets over the antenna rule after eco route $round"
-    if {$antenna_nets == 0} {
-      break
-    }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    global_connect
-    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
-  }
+  antenna_rounds 2 $drc_report 8 "eco: %d nets over the antenna rule after eco route %d"
 } else {
   close [open $drc_report w]
 }
@@ -374,33 +324,19 @@ if {[dict size $touched] > 0} {
 # net (ODB-0395, RCX-0114) and wrote it without connections, which the timer
 # refused (STA-1670).
 proc wire_reaches_port {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
   set boxes {}
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       lappend boxes {*}[$bpin getBoxes]
     }
   }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [[$shape getTechLayer] getName]
-      foreach box $boxes {
-        if {$layer eq [[$box getTechLayer] getName]
-            && [$shape xMin] <= [$box xMax] && [$shape xMax] >= [$box xMin]
-            && [$shape yMin] <= [$box yMax] && [$shape yMax] >= [$box yMin]} {
-          return 1
-        }
+  foreach segment [lindex [net_segments $net] 0] {
+    lassign $segment layer x_min y_min x_max y_max
+    foreach box $boxes {
+      if {$layer eq [[$box getTechLayer] getName]
+          && $x_min <= [$box xMax] && $x_max >= [$box xMin]
+          && $y_min <= [$box yMax] && $y_max >= [$box yMin]} {
+        return 1
       }
     }
   }
@@ -509,8 +445,7 @@ proc find_net_by_name {block name} {
 # The database is saved after each route and before its extraction, which
 # drops the router's patches (r14's third eco run saved after extraction and
 # sign-off then found 9,345 minimum-area violations)
-write_db [file join $out_dir eco.odb]
-extract_corners eco
+save_and_extract eco
 set slow_spef [file join $out_dir eco_$slow_corner.spef]
 
 # Size and split once more with this stage's own parasitics
@@ -526,63 +461,26 @@ set slow_spef [file join $out_dir eco_$slow_corner.spef]
 # halfway, the edited cells are legalized alone, and their nets are routed
 # again once, with the antenna rounds as above. The reroute rounds below then
 # mend any net that this route leaves in pieces.
-set late_before {}
-foreach inst [$block getInsts] {
-  dict set late_before [$inst getName] [[$inst getMaster] getName]
-}
+set late_before [record_cells]
 global_route -start_incremental
 set late_resized [size_up_slow_drivers $block $slow_corner]
 set late_split [split_slow_nets $block $slow_corner]
 puts "eco: late round, [dict size $late_resized] drivers sized up and [llength $late_split] nets split with this stage's parasitics"
-set late_cells {}
-set late_locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $late_before $name] || [dict get $late_before $name] ne [[$inst getMaster] getName]} {
-    lappend late_cells $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend late_locked $inst
-  }
-}
+lassign [lock_kept_cells $late_before] late_cells late_locked
 if {[llength $late_cells] > 0} {
   detailed_placement
 }
-foreach inst $late_locked {
-  $inst setPlacementStatus PLACED
-}
-set late_touched {}
-foreach inst $late_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set late_touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $late_touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+unlock_cells $late_locked
+set late_touched [add_cell_nets {} $late_cells]
+remove_wiring $late_touched
 global_route -end_incremental
 global_connect
 puts "eco: late round, [llength $late_cells] new or resized cells, [dict size $late_touched] nets to route again"
 if {[dict size $late_touched] > 0} {
   check_placement -verbose
   detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
-  for {set round 1} {$round <= 2} {incr round} {
-    set antenna_nets [check_antennas]
-    puts "eco: $antenna_nets nets over the antenna rule after the late route $round"
-    if {$antenna_nets == 0} {
-      break
-    }
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-    global_connect
-    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
-  }
-  write_db [file join $out_dir eco.odb]
-  extract_corners eco
+  antenna_rounds 2 $drc_report 8 "eco: %d nets over the antenna rule after the late route %d"
+  save_and_extract eco
 }
 # In r14's fourth eco run the second round left the same 17 nets in pieces
 # that the first had, so a third round routes the nets still in pieces
@@ -624,20 +522,16 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "eco: trunk rule dropped on [llength $rule_dropped] nets still in pieces: $rule_dropped"
   }
   detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
-  write_db [file join $out_dir eco.odb]
-  extract_corners eco
+  save_and_extract eco
 }
 
 # Route again the nets that this stage's router left in violation, when few
 # r15's first eco run left 5 violations, all on one net beside line-buffer
 # strip 2's pins.
-set channel [open $drc_report]
-set report [read $channel]
-close $channel
-set eco_violations [llength [regexp -all -inline -line {^violation type} $report]]
+set eco_violations [router_violations $drc_report]
 set drc_rerouted {}
 if {$eco_violations > 0 && $eco_violations <= $reroute_limit} {
-  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+  foreach name [violation_nets $drc_report] {
     set net [find_net_by_name $block $name]
     if {$net eq "NULL"} {
       error "eco: net $name of the router's report is not in the database"
@@ -651,35 +545,31 @@ if {$eco_violations > 0 && $eco_violations <= $reroute_limit} {
   puts "eco: [llength $drc_rerouted] nets of the router's $eco_violations violations routed again: $drc_rerouted"
   if {[llength $drc_rerouted] > 0} {
     detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
-    write_db [file join $out_dir eco.odb]
-    extract_corners eco
+    save_and_extract eco
   }
 }
 set split_left [llength [split_nets $slow_spef]]
 puts "eco: $split_left nets in pieces left"
 
 # Count what the router left
-set channel [open $drc_report]
-set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
-close $channel
+set violations [router_violations $drc_report]
 puts "eco: $violations router violations"
 
 # Report
 report_stage eco
 report_stage_timing eco
-set channel [open [file join $out_dir eco.rpt] a]
-puts $channel "router_violations $violations"
-puts $channel "nets_in_pieces_before_mending $split_first"
-puts $channel "nets_in_pieces $split_left"
-puts $channel "trunk_rule_dropped [llength $rule_dropped]"
-puts $channel "slew_split_nets [llength $split_nets]"
-puts $channel "clock_buffers_resized $clock_resized"
-puts $channel "port_check_errors $port_check_errors"
-puts $channel "drc_nets_rerouted [llength $drc_rerouted]"
-puts $channel "scan_hop_delay_cells [llength $scan_hops]"
-puts $channel "hold_delay_cells [dict size $delayed]"
-puts $channel "slew_resized_cells [dict size $resized]"
-puts $channel "new_or_resized_cells [llength $new_cells]"
-puts $channel "late_resized_drivers [dict size $late_resized]"
-puts $channel "late_split_nets [llength $late_split]"
-close $channel
+add_to_report eco [list \
+  router_violations $violations \
+  nets_in_pieces_before_mending $split_first \
+  nets_in_pieces $split_left \
+  trunk_rule_dropped [llength $rule_dropped] \
+  slew_split_nets [llength $split_nets] \
+  clock_buffers_resized $clock_resized \
+  port_check_errors $port_check_errors \
+  drc_nets_rerouted [llength $drc_rerouted] \
+  scan_hop_delay_cells [llength $scan_hops] \
+  hold_delay_cells [dict size $delayed] \
+  slew_resized_cells [dict size $resized] \
+  new_or_resized_cells [llength $new_cells] \
+  late_resized_drivers [dict size $late_resized] \
+  late_split_nets [llength $late_split]]

@@ -9,29 +9,20 @@ set dbu [$block getDbUnitsPerMicron]
 remove_buffers
 
 # Give each tied input its own tie cell
-foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
-  repair_tie_fanout -separation 5 [lindex [get_lib_pins */$tie] 0]
-}
+repair_ties
 
 # Replace flops by scan flops while there is no supply wiring
 scan_replace
 
 # Measure cells, strips and partitions
-set cell_area 0.0
-set macro_area 0.0
+lassign [measure_cells] cell_area macro_area macros
 set parts {}
 set strips {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + $area}]
-  } elseif {[$master getName] eq "ofe_part"} {
-    set macro_area [expr {$macro_area + $area}]
-    lappend parts [list [$inst getName] $inst]
+foreach macro $macros {
+  if {[[[lindex $macro 1] getMaster] getName] eq "ofe_part"} {
+    lappend parts $macro
   } else {
-    set macro_area [expr {$macro_area + $area}]
-    lappend strips [list [$inst getName] $inst]
+    lappend strips $macro
   }
 }
 if {[llength $parts] != 4 || [llength $strips] != 4} {
@@ -44,46 +35,21 @@ set strips [lsort -index 0 -dictionary $strips]
 # The core is 10698 sites by 849 rows, 5135.04 x 3209.22 um, long side
 # east-west: 50% utilization of r17's routed cells, the four strips and the
 # four partitions at their fixed outline, at 1.6:1, as the specification's
-# floorplan section derives it. The die adds 16 sites and 2 rows of margin on
-# each side.
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {10698 * $site_width}]
-set core_height [expr {849 * $row_height}]
-set margin_x [expr {16 * $site_width}]
-set margin_y [expr {2 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% of the core before repair" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+# floorplan section derives it.
+lassign [lay_outline 10698 849 $cell_area $macro_area macros] core_width core_height
 
 # Make tracks on the cell grid
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-}
-make_tracks TopMetal1
-make_tracks TopMetal2
+make_cell_tracks
 
 # Lay out the cluster
 # The four partitions stand in a 2 x 2 cluster toward the east, with channels
 # of at most 40 um rounded down to the site and row grid. A column east of the
 # cluster holds the collector, bands north and south hold the bus stages, and
 # the strips and the west units take the rest to the west.
-set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $dbu}]
-set core_bottom [expr {double([$core yMin]) / $dbu}]
-set core_right [expr {double([$core xMax]) / $dbu}]
-set core_top [expr {double([$core yMax]) / $dbu}]
-set part_master [[lindex $parts 0 1] getMaster]
-set part_width [expr {double([$part_master getWidth]) / $dbu}]
-set part_height [expr {double([$part_master getHeight]) / $dbu}]
-set strip_master [[lindex $strips 0 1] getMaster]
-set strip_width [expr {double([$strip_master getWidth]) / $dbu}]
-set strip_height [expr {double([$strip_master getHeight]) / $dbu}]
+lassign [site_size] site_width row_height
+lassign [core_box] core_left core_bottom core_right core_top
+lassign [macro_size [lindex $parts 0 1]] part_width part_height
+lassign [macro_size [lindex $strips 0 1]] strip_width strip_height
 set channel_x [expr {$site_width * floor(40.0 / $site_width)}]
 set channel_y [expr {$row_height * floor(40.0 / $row_height)}]
 set collector_column 150.0
@@ -123,19 +89,7 @@ foreach {name place} $part_places {
 # and 3 at the south edge (MX, pins facing north), so that every strip's pins
 # face the corridor between the stacks. The outer strip of each stack faces a
 # pin channel of 50 um, which leaves 40 um of rows between the halos.
-set pin_channel 50.0
-set north_outer [expr {$core_top - $strip_height}]
-set north_inner [expr {$core_bottom + $row_height * floor(($north_outer - $pin_channel - $strip_height - $core_bottom) / $row_height)}]
-set south_outer $core_bottom
-set south_inner [expr {$core_bottom + $row_height * ceil(($strip_height + $pin_channel) / $row_height)}]
-set strip_places [list \
-  [list $north_outer R0] [list $north_inner R0] \
-  [list $south_inner MX] [list $south_outer MX]]
-foreach strip $strips place $strip_places {
-  lassign $place y orientation
-  place_macro -macro_name [lindex $strip 0] -location [list $core_left $y] -orientation $orientation -exact
-  puts [format "floorplan: %s at %.2f %.2f %s" [lindex $strip 0] $core_left $y $orientation]
-}
+lassign [place_macro_stacks $strips 50.0] north_inner south_inner
 
 # Cut rows under the macros and their halos
 set halo 5.0
@@ -328,15 +282,11 @@ set east_pins [get_ports {vec_*}]
 set north_pins [get_ports {ring_*}]
 set south_pins [get_ports {scan_en test_mode scan_in* scan_out*}]
 set clock_pins [get_ports {clk rst_n}]
-foreach {edge from to ports} [list \
-    left $corridor_bottom $corridor_top $west_pins \
-    right $vector_bottom $vector_top $east_pins \
-    top $ring_left $ring_right $north_pins \
-    bottom $scan_left $scan_right $south_pins \
-    bottom $clock_left $clock_right $clock_pins] {
-  set_io_pin_constraint -region $edge:$from-$to -pin_names [lmap port $ports {get_full_name $port}]
-}
-place_pins -hor_layers Metal3 -ver_layers Metal4
+place_pins_by_edge [list \
+  left $corridor_bottom $corridor_top $west_pins \
+  right $vector_bottom $vector_top $east_pins \
+  top $ring_left $ring_right $north_pins \
+  bottom $scan_left $scan_right $south_pins \
+  bottom $clock_left $clock_right $clock_pins]
 
-write_db [file join $out_dir floorplan.odb]
-report_stage floorplan
+save_stage floorplan

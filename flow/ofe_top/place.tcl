@@ -19,15 +19,12 @@ set reset_net [get_nets -of_objects [get_pins u_core_reset.u_bypass/X]]
 set_dont_touch $reset_net
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
 unset_dont_touch $reset_net
-write_db [file join $out_dir global_place.odb]
-report_stage global_place
+save_stage global_place
 
 # Put a tie cell beside each tied input
 # The placer spreads the tie cells of a fence along its length, up to 2.7 mm
 # from the pins that they hold.
-foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
-  repair_tie_fanout -separation 5 [lindex [get_lib_pins */$tie] 0]
-}
+repair_ties
 
 # Stitch the top's four chains by location
 set scan_chains 4
@@ -35,12 +32,7 @@ set scan_skip {}
 source flow/scan_stitch.tcl
 
 # Stop on unconstrained endpoints and other gaps in the constraints
-utl::teeStringBegin
-check_setup
-set setup_messages [utl::teeStringEnd]
-if {[string trim $setup_messages] ne ""} {
-  error "place: check_setup is not clean"
-}
+require_clean_setup
 
 # Repair slew, capacitance and fanout
 # Case analysis holds test_mode at 0 in this mode, so buffer_ports and
@@ -122,18 +114,7 @@ adopt_into_fences $block
 detailed_placement
 check_placement -verbose
 
-# Report timing at the slow corner
-estimate_parasitics -placement
-set timing [file join $out_dir place_timing.rpt]
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $timing
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
-report_tns -digits 3
-report_wns -digits 3
-
-check_power_grid -net VDD
-check_power_grid -net VSS
-write_db [file join $out_dir place.odb]
-write_verilog [file join $out_dir place.v]
+# Report timing at the slow corner and save
+save_placement
 write_def [file join $out_dir place.def]
 report_stage place

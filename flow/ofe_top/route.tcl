@@ -10,8 +10,7 @@ source flow/ofe_top/strips.tcl
 set block [ord::get_db_block]
 
 # Put the clock trunks on Metal4 and Metal5 at double width
-# A trunk is a clock net that reaches no register, strip or partition clock
-# pin. The global router keeps clock nets to the clock layers.
+# The sinks are the register, strip and partition clock pins.
 source $qual(ndr)
 set sinks {}
 foreach pin [all_registers -clock_pins] {
@@ -26,22 +25,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set trunks 0
-foreach net [sta::find_all_clk_nets] {
-  $net setSigType CLOCK
-  set leaf 0
-  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-    if {[dict exists $sinks [get_full_name $pin]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {!$leaf} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunks
-  }
-}
-set_routing_layers -clock Metal4-Metal5
+set trunks [assign_trunk_rule $sinks]
 puts "route: $trunks clock trunk nets"
 
 # Take the fences down
@@ -115,8 +99,7 @@ if {$ring_delays != 9} {
 puts "route: $ring_delays ring inputs delayed for shift-mode hold"
 legalize_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 0.05
+repair_setup_and_hold
 legalize_incremental
 
 # Repair antennas on the global routes, by diodes only
@@ -127,13 +110,8 @@ legalize_incremental
 # 100 minutes. A diode stays on its net whatever the router does.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -diode_only
 adopt_into_fences $block
-check_placement -verbose
-global_connect
 
-estimate_parasitics -global_routing
-write_db [file join $out_dir global_route.odb]
-report_stage global_route
-report_stage_timing global_route
+save_global_route
 
 # Route in detail, then repair the antennas that the router left and route
 # again
@@ -142,26 +120,7 @@ report_stage_timing global_route
 # last 31 iterations, about 45 minutes, without removing them. What the
 # router leaves goes to the eco stage, which reroutes the nets named in the
 # router's report.
-set drc_report [file join $out_dir route_drc.rpt]
-detailed_route -output_drc $drc_report -droute_end_iter 32 -verbose 1
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  global_connect
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
-}
-check_antennas -report_file [file join $out_dir route_antennas.rpt]
-
-# Count what the router left
-set channel [open $drc_report]
-set violations [llength [regexp -all -inline -line {^violation type} [read $channel]]]
-close $channel
+set violations [route_in_detail route 32 2 20]
 puts "route: $violations router violations"
 
-# Save before extraction, which drops the router's patches
-write_db [file join $out_dir route.odb]
-extract_corners route
-report_stage route
-report_stage_timing route
-set channel [open [file join $out_dir route.rpt] a]
-puts $channel "router_violations $violations"
-close $channel
+save_routed_stage route [list router_violations $violations]
