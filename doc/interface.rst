@@ -221,7 +221,9 @@ ready are high.
 The budget is the input or output delay outside the block in mode ``func``,
 counted from the mean clock arrival at the registers. Minimum input and output
 delays are 0 ns. Inputs are driven by ``sg13g2_buf_2`` and outputs drive 20 fF.
-In mode ``shift`` all ports have 16 ns in and out of the 40 ns clock.
+In mode ``shift`` all ports have 16 ns in and out of the 40 ns clock, and
+``scan_en`` must also meet the tighter settling rule given in *haapsalu-ofe
+integration notes*, section "Scan".
 ``ring_in_`` and ``ring_out_`` are timed on ``ring_clk``, the other synchronous
 ports on ``clk``.
 
@@ -291,7 +293,9 @@ cycles. The limit is set by the return of staging credits from the partition.
 While the owning partition still searches, only one of its four banks is free
 in most cycles, and the window is accepted as fast as the partition drains its
 staging buffer. With both streams at full rate over full-width bands, a window
-and its vector follow every 66.5 cycles on average.
+and its vector follow every 66.46 cycles on average (the testbench's
+``workload`` run in sign-off's bench check, run r19), 1.54 cycles inside the
+68-cycle tile interval.
 
 While the block waits for window 0 of a level that is not yet ready,
 ``win_tready`` rises only for a beat that is already presented, so a

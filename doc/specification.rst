@@ -312,8 +312,9 @@ which gives T = 65.3 cycles (estimate), 4% inside the 68-cycle interval. Tiles
 travel on a separate bus and take no cycles of a window slot.
 
 The testbench's ``workload`` run measures 66.46 cycles on three full-width
-level-0 bands with both streams at full rate (``SAD_COLS`` = 12, RTL of commit
-aba1440). From the second band on, no two vectors are more than 67 cycles
+level-0 bands with both streams at full rate (``SAD_COLS`` = 12, frozen RTL,
+sign-off's bench check in run r19). That is 1.54 cycles, or 2.3%, inside the
+68-cycle interval. From the second band on, no two vectors are more than 67 cycles
 apart, at the band boundaries included. Only the first windows of a level come
 farther apart, while the partitions fill.
 
@@ -486,8 +487,58 @@ at 20 MHz and is asynchronous to ``clk``. The ring domain is clocked through
 The core tree is balanced through the hierarchy. The top's tree is built to the
 partitions' clock latency from their timing views, and skew and insertion delay
 are measured over all registers and SRAM clock pins of the flat design by the
-project's flat timing script. Clock trunks run on
-Metal4 and Metal5 at double width.
+project's flat timing script. Clock trunks carry the qualified trunk rule
+(double width and spacing) and are routed on Metal4 and Metal5 only. Leaf
+nets, which reach register, latch or SRAM clock pins, take the default rule.
+
+In the partition a buffer at the clock pin drives the trunk, because the
+builder puts its root at the middle of the sinks, 550 um from the pin. Leaf
+clusters take at most eight sinks within 60 um, since the Liberty fanout
+limit of 8 holds for clock nets too. The tree's cells are moved out of the
+banks' pin channels to the far side of the inner bank, so only leaf nets
+enter a channel, and the outer bank's clock buffer is a ``sg13g2_buf_8``.
+The banks share the clock gates' branch and are balanced with the registers.
+
+At the top the clock enters under the vertical channel. Sinks within 600 um of
+the pin stay on the clock input. The others are split into a west and an east
+side, and each side gets a hub at the middle of its sinks, fed by a trunk of
+``sg13g2_buf_16`` every 500 um along the south band. The west trunk turns
+north east of the strips, because the clock layers cannot cross a strip. A
+head ``sg13g2_buf_16`` where the clock comes up the vertical channel drives one
+``sg13g2_buf_8`` beside each pair of partition clock pins. The middle of the
+top's own sink latencies is aligned with the partitions' registers, the
+earlier partition pair gets ``sg13g2_buf_4`` stages of about 0.1 ns each, and
+branches that end later than the partitions' latest register are trimmed.
+
+The flat timing of run r19 gives these figures at the slow corner, against the
+targets of 0.6 ns of skew and 5.1 ns of insertion delay:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - mode
+     - earliest (ns)
+     - latest (ns)
+     - skew (ns)
+     - insertion margin (ns)
+   * - ``func``
+     - 3.798
+     - 4.399
+     - 0.601
+     - 0.701
+   * - ``shift``
+     - 3.731
+     - 4.399
+     - 0.667
+     - 0.701
+
+The insertion delay is met with 0.701 ns to spare. The skew is 0.001 ns over
+in ``func`` and 0.067 ns over in ``shift``, where the ring registers, clocked
+through ``ofe_clock_mux``, are the earliest. At the clock-tree stage the trim
+held the top's registers to the partitions' latest (3.996 ns), and routing
+moved the latest line-buffer capture registers to 4.399 ns. Both misses are
+open.
 
 The global router treats a net that ends on a clock gate's clock pin as a leaf
 net and may route it on any layer. In r16 (partition) and r17 (top) it ran 22
@@ -503,6 +554,15 @@ of leaf sinks to within 0.05 ns and one buffer stage of the latest sink at the
 slow corner. In the partition the early groups are the registers on the root's
 own tree, which would otherwise arrive ahead of the gated branches and widen the
 spread of the partition's registers in the flat design.
+
+The project's clock-layer report checks the routed trunks on each level's
+final layout. In run r19 it fails on 36 of 876 trunk nets in the partition and
+30 of 1,048 at the top. The global router's guides keep these trunks on Metal4
+and Metal5, but the detailed router wires parts of them on Metal2 and Metal3
+outside its guides, more so where the partition's repair stage and the top's
+eco stage route clock nets again. No cure has been found, and the report is
+open. The clock slew on the same layouts is at most 0.181 ns in the partition
+and 0.387 ns at the top at the slow corner, against 0.5 ns (r19).
 
 Crossings between the domains carry only two kinds of signal. The
 configuration set and its flags sit in a payload register that is held stable
@@ -568,8 +628,11 @@ transition limits of the targets.
      - 6% more late on cell delays, SRAMs included (1.05 x 1.06 = 1.113 late)
    * - hold
      - fast corner, without the aging derate
+   * - maximum transition
+     - 1.0 ns on data, 0.5 ns on clock paths, neither above the kit's limit
    * - clock trunks
-     - double width on Metal4 and Metal5
+     - a routing rule of twice the minimum width and spacing on Metal4 and
+       Metal5, taken from the kit's technology LEF
 
 Floorplan
 =========
@@ -671,7 +734,10 @@ Partition
    * - sign-off range of the die
      - 1.770 to 1.820 mm2, aspect 1.47 to 1.53
 
-On the laid core, r16's cells and banks come to 52.0%.
+On the laid core, r16's cells and banks come to 52.0%. The layout of run r19
+at this outline measures 47.1% after placement and 52.9% on the final layout,
+0.9 points over the target and inside the floorplan check's band of 46% to
+54%.
 
 Two banks stand at the north edge (R0, pins facing south) and two at the south
 edge (MX, pins facing north), flush with the west core edge and aligned in x, so
@@ -770,6 +836,10 @@ partitions of each pair. Vectors run east along the horizontal channel to the
 collector. ``clk`` and ``rst_n`` enter from the south under the cluster's
 vertical channel.
 
+The layout of run r19 at this outline measures 49.6% after placement and 50.0%
+on the final layout. The strip pin channels are 52.02 um (north) and 50.58 um
+(south), at least the 40 um that the plan asks for.
+
 A narrower definition of utilization, cells over the area that the macros leave
 free, would give a core of 7.78 + 0.46 / 0.5 = 8.70 mm2, or about 3730 x 2330 um
 at 1.6:1. The cluster and the strips alone need 4099 um in x, so that definition
@@ -782,14 +852,39 @@ The static IR-drop limit of 3% per rail covers both levels, whose drops add. It
 is shared as 1.5% in the partition and 1.5% at the top, each measured from the
 supply pins of its level.
 
-In the partition, the supply pins are TopMetal1 straps. Metal1 rails feed the
-rows, and Metal5 straps cross the banks' Metal4 supply pins. At the top, Metal1
-rails reach upright TopMetal1 straps, which horizontal TopMetal2 straps cross,
-and the TopMetal2 straps are the top's supply pins. Over each partition the
+The grid is the same in both levels up to TopMetal1. Metal1 rails of 0.44 um
+follow the rows and reach upright TopMetal1 straps, 2.2 um wide at a pitch of
+75.6 um. In the partition those straps are the supply pins. At the top,
+horizontal TopMetal2 straps, 4.0 um wide at a pitch of 75.6 um, cross them,
+and the TopMetal2 straps are the top's supply pins. Each SRAM has upright
+Metal4 supply pins, ``VDD!`` and ``VDDARRAY!`` apart, which Metal5 straps of
+2.0 um every 16 um cross and join to TopMetal1. Both SRAM supplies are tied to
+``VDD``. Over each partition the
 TopMetal2 straps reach the partition's TopMetal1 straps through vias, in the
 openings that the partition's LEF leaves in its TopMetal1 obstruction (see
 `Flow`_). The finishing stage cuts the top's own TopMetal1 straps over the
 partitions and keeps only the vias on the partitions' supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - level
+     - VDD (r19)
+     - VSS (r19)
+     - share of the limit
+   * - ``ofe_part``
+     - 0.094%
+     - 0.094%
+     - 1.5%
+   * - ``ofe_top``
+     - 0.110%
+     - 0.108%
+     - 1.5%
+
+These are sign-off's static figures with ideal supplies at each level's pins.
+Added over the two levels, the drop is 0.204% on VDD and 0.202% on VSS, which
+leaves about 2.8 points of the 3% per rail.
 
 Flow
 ====
@@ -811,25 +906,39 @@ new one. A stage reruns when the content of its inputs changes.
        and keeps register names. The top is synthesized with ``ofe_part`` as a
        black box.
    * - floorplan
-     - Lays the fixed outline, places the macros and pins by query, and
-       builds the power grid.
+     - Replaces flip-flops with scan flip-flops, lays the fixed outline,
+       places the macros and pins by query and cuts the rows under the
+       macros and their 5-um halos. At the top it also fences the west units,
+       the two bus stages and the collector.
+   * - power grid
+     - Builds the grid described in `Power grid and IR drop`_.
    * - placement
-     - Replaces flip-flops with scan flip-flops, places globally, stitches the
-       chains by location, repairs the design and legalizes it.
+     - Places globally, stitches the chains by location, repairs the design
+       and legalizes it.
    * - clock tree
      - Builds the tree with its trunks on Metal4 and Metal5 at double width,
        buffers the clock gates, and balances the branches and the leaves.
    * - routing
-     - Routes globally and in detail, and repairs antennas.
+     - Gives the trunks the trunk rule and the clock layers, routes globally
+       and in detail, and repairs antennas. At the top, Metal4 and Metal5 are
+       obstructed over every strip except a band along its pins, TopMetal1 is
+       obstructed over each inner strip, and the fences are taken down.
    * - repair (partition)
      - Repairs slew, load, setup and hold on the extracted parasitics and
        routes the touched nets and the clock nets again.
    * - eco (top)
-     - On the routing stage's extracted parasitics, sizes drivers of slow
-       nets and cells of paths that miss setup, adds delay cells where hold
-       is short, and routes the touched nets again.
+     - Repairs the routed top on the routing stage's extracted parasitics,
+       as described below.
    * - finishing
-     - Extracts parasitics and writes the hand-off views.
+     - Fills the empty sites, streams the GDS and extracts parasitics at each
+       corner. At the top it first cuts the grid's TopMetal1 straps over the
+       partitions.
+   * - abstract (partition)
+     - Writes the LEF and one Liberty view for each corner, each corner in an
+       OpenROAD session of its own.
+   * - views
+     - ``make views`` writes the hand-off views of both levels (see
+       *haapsalu-ofe integration notes*, section "Hand-off views").
 
 ``ofe_part`` is built first. It gives the top its LEF, one Liberty view for each
 corner (each written by a separate OpenROAD run) and its GDS. The LEF obstructs
@@ -842,6 +951,38 @@ the TopMetal1 obstruction and blocked that layer over each partition itself,
 which sign-off reported as a difference from the partition's LEF. The top is
 then built with the four partitions as macros. The flat timing script reads both
 levels' netlists and parasitics together.
+
+The top has no repair stage of its own, because rerouting every clock net and
+every touched net, as the partition's repair stage does, took as long at the
+top as the routing stage. The eco stage edits the routed top instead and
+routes only the edited nets again. Only sizing is used on setup paths, so no
+net is made without parasitics. The stage works in this order:
+
+#. Size up the driver of every signal net over its slew target at the slow
+   corner. The target is 0.95 ns, under the 1.0 ns limit, and 0.50 ns on a net
+   into a strip or bank, whose input limit is 0.595 ns.
+#. Size up the clock buffers of nets whose register clock pins reach 0.20 ns
+   at the slow corner, since sign-off holds port registers to 150 ps at the
+   typical corner.
+#. Split each net still over its target at its largest driver with a buffer
+   halfway between the driver and the mean place of its loads.
+#. Size the cells of paths that miss setup.
+#. Put a delay cell at each data pin that hold repair left short, where its
+   setup slack allows.
+#. Put a delay cell at each scan input of a core register that a ring
+   register (the ring's reset synchronizer included) drives, because that hop
+   is a crossing in ``func`` and gets no hold repair there.
+#. Legalize the new cells, route their nets again, and repair antennas in two
+   rounds.
+#. Repeat the slew sizing and splitting once with the stage's own parasitics
+   (the late round).
+#. Join the trunk-rule clock nets that the router left in pieces in one
+   mending round.
+
+In run r19 the stage sized 47 drivers, split 46 nets, resized 12 clock
+buffers, delayed 85 hold endpoints and 37 scan hops, and the late round sized
+15 drivers and split 15 nets. The router left 70 trunk-rule nets in pieces,
+and the mending round joined all of them, with no router violation left.
 
 Verification
 ============
@@ -907,7 +1048,9 @@ Results
 -------
 
 These results are from the frozen RTL (commit f12cd6f, see `RTL freeze`_)
-with the testbench as it now stands.
+with the testbench as it now stands. Sign-off's bench, coverage and mutant
+checks pass at both levels in run r19, and the scan shift and four-state
+checks were run on r19's final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -931,7 +1074,7 @@ with the testbench as it now stands.
    * - four-state check
      - passes, 1,088 cycles, 4 vectors
      -
-   * - scan shift, final netlists (runs r14, r16 and r17)
+   * - scan shift, final netlists (r19)
      - passes, 4 chains of 776 to 777 flops and the partitions' 32 chains
      - passes, 8 chains of 646 to 647 flops
 
