@@ -488,7 +488,8 @@ The core tree is balanced through the hierarchy. The top's tree is built to the
 partitions' clock latency from their timing views, and skew and insertion delay
 are measured over all registers and SRAM clock pins of the flat design by the
 project's flat timing script. Clock trunks carry the qualified trunk rule
-(double width and spacing) and are routed on Metal4 and Metal5 only. Leaf
+(double width and spacing) and have Metal4 and Metal5 as their routing
+layers. Leaf
 nets, which reach register, latch or SRAM clock pins, take the default rule.
 
 In the partition a buffer at the clock pin drives the trunk, because the
