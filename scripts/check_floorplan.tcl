@@ -281,27 +281,72 @@ if {$level eq "ofe_part"} {
   set areas [list \
     west_units [list x2 $cluster_left] bus_north [list y1 $cluster_top] \
     bus_south [list y2 $cluster_bottom] collector [list x1 $cluster_right]]
+  # The routing stage takes the fences down and writes their areas and
+  # members to fences.txt beside the layout, which stands in for them. Later
+  # stages size and legalize those cells without the fences, so a member may
+  # stand up to fence_slack um outside its area there (r19's final layout:
+  # 32 of 15,072 members outside, the farthest 16.5 um, most of them flops
+  # sized up across the edge by 1.2 um).
+  set fence_slack 0
+  set recorded {}
+  set recorded_members {}
+  set record_file [file join $::env(OUT_DIR) fences.txt]
+  if {[$block findRegion [lindex $areas 0]] eq "NULL" && [file exists $record_file]} {
+    set channel [open $record_file]
+    foreach line [split [read $channel] \n] {
+      if {[lindex $line 0] eq "fence"} {
+        dict set recorded [lindex $line 1] box [lrange $line 2 5]
+      } elseif {[lindex $line 0] eq "member"} {
+        dict lappend recorded_members [lindex $line 1] [lindex $line 2]
+      } elseif {[string trim $line] ne ""} {
+        error "check_floorplan: $record_file has an unknown line: $line"
+      }
+    }
+    close $channel
+    set fence_slack [limit FENCE_SLACK_UM 20.0]
+    puts "check_floorplan: fences as recorded in $record_file, members within $fence_slack um of their areas"
+  }
   foreach {name side} $areas {
     set region [$block findRegion $name]
-    if {$region eq "NULL" || [llength [$region getGroups]] == 0} {
+    if {$region ne "NULL" && [llength [$region getGroups]] > 0} {
+      set box [lindex [$region getBoundaries] 0]
+      set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set members [[lindex [$region getGroups] 0] getInsts]
+      set missing 0
+    } elseif {[dict exists $recorded $name box]} {
+      set box [dict get $recorded $name box]
+      set members {}
+      set missing 0
+      foreach inst_name [expr {[dict exists $recorded_members $name] ? [dict get $recorded_members $name] : {}}] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          incr missing
+        } else {
+          lappend members $inst
+        }
+      }
+    } else {
       item fence_$name 0 "no fence $name"
       continue
     }
-    set box [lindex [$region getBoundaries] 0]
-    lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}] x1 y1 x2 y2
+    lassign [lmap value $box {microns $value}] x1 y1 x2 y2
+    lassign $box box_x1 box_y1 box_x2 box_y2
     lassign $side edge bound
     set area_ok [expr {$edge in {x1 y1} ? [set $edge] >= $bound : [set $edge] <= $bound}]
-    set members [[lindex [$region getGroups] 0] getInsts]
-    set strays 0
+    set outside 0
+    set farthest 0
     foreach inst $members {
       set inst_box [$inst getBBox]
-      if {[$inst_box xMin] < [$box xMin] || [$inst_box xMax] > [$box xMax]
-          || [$inst_box yMin] < [$box yMin] || [$inst_box yMax] > [$box yMax]} {
-        incr strays
+      set distance [microns [expr {max(0, $box_x1 - [$inst_box xMin], [$inst_box xMax] - $box_x2,
+        $box_y1 - [$inst_box yMin], [$inst_box yMax] - $box_y2)}]]
+      if {$distance > 0} {
+        incr outside
+        set farthest [expr {max($farthest, $distance)}]
       }
     }
-    item fence_$name [expr {$area_ok && $strays == 0 && [llength $members] > 0}] \
-      [format "%d cells, %d outside %.2f %.2f %.2f %.2f" [llength $members] $strays $x1 $y1 $x2 $y2]
+    item fence_$name [expr {$area_ok && $farthest <= $fence_slack && $missing == 0 && [llength $members] > 0}] \
+      [format "%d cells, %d outside %.2f %.2f %.2f %.2f (farthest %.2f um, allowed %.1f), %d gone" \
+        [llength $members] $outside $x1 $y1 $x2 $y2 $farthest $fence_slack $missing]
   }
 }
 

@@ -1,14 +1,14 @@
 # ofe_top: take the core grid's TopMetal1 straps off the partitions
 #
 # The grid stage lays the core grid's upright TopMetal1 straps across the whole
-# core, and the partition's routing view carries no TopMetal1 obstruction (see
-# the views setup), so the straps ran over all four partitions, whose own
-# TopMetal1 holds their supply straps and signal wires. r14's LVS found 138
-# places where a top wire touches a partition's inner TopMetal1, all on these
-# straps. Over each partition (widened by the layer's spacing), this cuts the
-# straps out, drops the vias between them and TopMetal2 except those that land
-# on the partition's own supply pins, and drops strap pieces that no via
-# joins any more.
+# core, and in r14 they ran over all four partitions, whose own TopMetal1
+# holds their supply straps and signal wires: LVS found 138 places where a top
+# wire touched a partition's inner TopMetal1, all on these straps. The
+# partition's abstract now obstructs TopMetal1 but for its supply pins, and
+# the trim stays as the step that takes the straps off each partition (widened
+# by the layer's spacing), drops the vias between them and TopMetal2 except
+# those that land on the partition's own supply pins, and drops strap pieces
+# that no via joins any more.
 proc trim_grid_over_partitions {block} {
   set dbu [$block getDbUnitsPerMicron]
   set tech [[ord::get_db] getTech]

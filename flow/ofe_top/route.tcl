@@ -34,6 +34,19 @@ puts "route: $trunks clock trunk nets"
 # deep in the west units' fence out of it even with the fence opened to other
 # cells (DPL-0036, r12). Placement and the tree are done, so the routing and
 # later stages legalize without fences, and cells move only locally.
+# Write each fence's area and members first, for the floorplan check of the
+# final layout.
+set channel [open [file join $out_dir fences.txt] w]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  puts $channel [list fence [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      puts $channel [list member [$region getName] [$inst getName]]
+    }
+  }
+}
+close $channel
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     $group removeInst $inst
