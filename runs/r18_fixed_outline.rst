@@ -52,8 +52,9 @@ fails on 33 of 876 trunk nets.
 Top
 ---
 
-Floorplan 47.4% before repair; the cluster stands at x 1733.76 um with
-502.74 um bands and 941.60 um west of it. Placement: setup -0.047 ns,
+Floorplan 48.8% before repair; the cluster (3314.40 x 2230.20 um) stands at
+x 1678.08 um with 487.62 um bands and 885.92 um west of it (figures corrected
+from the stage's log; this record first gave those of an earlier trial). Placement: setup -0.047 ns,
 49.6%. Clock tree: 36 clock gates buffered, the late-branch trim took 2
 buffers out (limit 3.996 ns, floor 3.666 ns, latest sink 3.985 ns after
 it), setup -0.179 ns.

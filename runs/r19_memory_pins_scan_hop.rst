@@ -71,8 +71,11 @@ Own checks: clock slew passes (0.387 ns, 0 of 6,570 pins over 0.5 ns); the
 clock-layer report fails on 30 of 1,048 trunk nets (``clock_input`` 1,071.8 um
 off the clock layers after the eco's mending round). Scan shift passes
 through all 36 chains. The floorplan check passes 15 of 15 items on the
-placed layout (49.6%) and on the final one (50.0% of the fixed core against
-50%). Flat timing (``r19/flat_timing.txt``):
+placed layout (49.6%). On the final one it passes utilization (50.0% of the
+fixed core against 50%) and fails its four fence items, since the routing
+stage takes the fences down (``r19/ofe_top_floorplan.txt``; this record first
+said 15 of 15 there too). Commit f2f8ab9 has the routing stage record its
+fences for the check. Flat timing (``r19/flat_timing.txt``):
 
 .. list-table::
    :header-rows: 1
