@@ -342,6 +342,35 @@ proc repair_clock_slew {corner limit} {
   puts "clock balance: [dict size $over] clock nets buffered for slew over $limit ns at $corner, $halfway of them also halfway"
 }
 
+# Read a partition's register clock latency at a corner from its final
+# report: the earliest, mean and latest, in ns
+proc partition_latency {report corner} {
+  set channel [open $report]
+  set found [regexp -line "^clock_latency_ns_$corner (\\S+) (\\S+) (\\S+)$" [read $channel] -> early mean late]
+  close $channel
+  if {!$found} {
+    error "clock balance: $report gives no clock latency at $corner"
+  }
+  return [list $early $mean $late]
+}
+
+# Give the clk arrival of each pin at a corner, in ns
+proc clk_arrivals {pins corner} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin $pins {
+    dict for {clock times} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      if {$clock eq "clk"} {
+        lappend arrivals [expr {1e9 * [dict get $times $corner]}]
+      }
+    }
+  }
+  if {[llength $arrivals] != [llength $pins]} {
+    error "clock balance: no clk arrival at some of [llength $pins] pins"
+  }
+  return $arrivals
+}
+
 # Take balancing buffers off the branches that came out late
 # The balancing only adds delay, and the builder's depth behind a clock gate,
 # the alignment with the partitions and legalizing can leave a gated branch
@@ -351,19 +380,24 @@ proc repair_clock_slew {corner limit} {
 # runs' flat timing they were the latest pins of the core skew (0.824 and
 # 0.826 ns against 0.6 ns). Each sink later than the limit has
 # the nearest balancing buffer (clock_delay_buffer*) above it, up to the hubs
-# and trunks, taken out: its loads go back onto its input net. A buffer is
+# and trunks, taken out: its loads go back onto its input net. The builder's
+# buffers below a hub carry the hub's name (clkbuf_leaf_7_clock_hub_west_net)
+# and are passed, since a branch's balancing stages stand above them. A buffer is
 # taken out only when every sink below it, less a stage, stays at or above
 # the floor, and a sink below it that the latencies do not name (a partition
 # or another clock's pin) keeps it. A net whose sinks all arrive under the
 # floor gets a buffer stage in front of them. Latencies are at the given
-# corner; sinks of the cells named in skip are left out.
+# corner; sinks of the cells named in skip are left out. On a routed layout
+# (parasitics other than placement) the parasitics read stand, so the trim
+# makes one pass and raises no net, since a net emptied of its sinks would
+# need the trunk rule. It returns the number of buffers taken out.
 proc balance_buffer_above {sink} {
   foreach inst [clock_cells_above $sink 40] {
     set name [$inst getName]
     if {[string match "clock_delay_buffer*" $name]} {
       return $inst
     }
-    if {[string match "*clock_hub_*" $name] || [string match "clock_trunk_*" $name] || [string match "clock_input*" $name]} {
+    if {[string match "clock_hub_*" $name] || [string match "clock_trunk_*" $name] || [string match "clock_input*" $name]} {
       return NULL
     }
   }
@@ -423,9 +457,13 @@ proc remove_clock_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-proc trim_late_branches {corner skip limit floor {stage_delay 0.15}} {
-  for {set pass 1} {$pass <= 6} {incr pass} {
-    estimate_parasitics -placement
+proc trim_late_branches {corner skip limit floor {stage_delay 0.15} {parasitics placement}} {
+  set passes [expr {$parasitics eq "placement" ? 6 : 1}]
+  set total_removed 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {$parasitics eq "placement"} {
+      estimate_parasitics -placement
+    }
     set latency {}
     set late 0
     set latest 0
@@ -454,6 +492,7 @@ proc trim_late_branches {corner skip limit floor {stage_delay 0.15}} {
       remove_clock_buffer $buffer
       incr removed
     }
+    incr total_removed $removed
 
     # A net whose sinks all arrive under the floor gets one sg13g2_buf_2 in
     # front of them, where that keeps them under the limit. This waits for a
@@ -471,7 +510,7 @@ proc trim_late_branches {corner skip limit floor {stage_delay 0.15}} {
     }
     set raised 0
     dict for {net value} $net_latest {
-      if {$removed || $value >= $floor || $value + 0.17 > $limit} {
+      if {$removed || $parasitics ne "placement" || $value >= $floor || $value + 0.17 > $limit} {
         continue
       }
       set sinks [dict get $net_sinks $net]
@@ -486,4 +525,5 @@ proc trim_late_branches {corner skip limit floor {stage_delay 0.15}} {
       break
     }
   }
+  return $total_removed
 }

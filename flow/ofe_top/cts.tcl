@@ -17,13 +17,7 @@ set slow [lindex $corners 0]
 # puts the middle of its own sinks' latencies at the partitions' clock pins'
 # arrival plus the middle of that range, so that the spread over the whole
 # design stays near the partition's own.
-set part_report [file join $::env(PART_DIR) finish.rpt]
-set channel [open $part_report]
-set found [regexp -line "^clock_latency_ns_$slow (\\S+) (\\S+) (\\S+)$" [read $channel] -> part_early part_mean part_late]
-close $channel
-if {!$found} {
-  error "cts: $part_report gives no clock latency at $slow"
-}
+lassign [partition_latency [file join $::env(PART_DIR) finish.rpt] $slow] part_early part_mean part_late
 set part_middle [expr {($part_early + $part_late) / 2.0}]
 puts [format "cts: partition clock latency %.3f to %.3f ns at %s" $part_early $part_late $slow]
 
@@ -309,17 +303,7 @@ detailed_placement
 # pin, and the floor their earliest register through their earliest pin.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set part_pin_arrivals {}
-foreach pin $part_clock_pins {
-  dict for {clock times} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-    if {$clock eq "clk"} {
-      lappend part_pin_arrivals [expr {1e9 * [dict get $times $slow]}]
-    }
-  }
-}
-if {[llength $part_pin_arrivals] != [llength $part_clock_pins]} {
-  error "cts: no clk arrival at some of the partitions' clock pins"
-}
+set part_pin_arrivals [clk_arrivals $part_clock_pins $slow]
 trim_late_branches $slow {ofe_part} \
   [expr {[tcl::mathfunc::max {*}$part_pin_arrivals] + $part_late}] \
   [expr {[tcl::mathfunc::min {*}$part_pin_arrivals] + $part_early}]

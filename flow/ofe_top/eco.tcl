@@ -6,6 +6,7 @@ set design_input $::env(OUT_DIR)/route.odb
 source flow/setup.tcl
 source flow/ofe_part/timing.tcl
 source flow/ofe_top/derates.tcl
+source flow/clock_balance.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -25,6 +26,27 @@ set pins [record_pin_counts]
 # Start the incremental global route ahead of any edit
 set_routing_layers -clock Metal4-Metal5
 global_route -start_incremental
+
+# Take a balancing stage off the clock branches that routing made late
+# The tree stage trims the branches to the partitions' latest register on
+# placement parasitics. Once routed, r19's line-buffer capture branches of
+# strips 2 and 3 stood 0.05 and 0.11 ns above the partitions' latest register
+# in flat timing, and were the late end of the core skew (0.601 ns against
+# 0.6 ns). The same trim runs here once, on the routing stage's parasitics.
+# A buffer comes out only where every sink below it stays within 0.45 ns of
+# the limit, which keeps the spread about 0.1 ns inside the limit once the
+# late derates are applied.
+set slow_corner [lindex $corners 0]
+set part_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ofe_part"} {
+    lappend part_clock_pins [get_pins "[$inst getName]/clk"]
+  }
+}
+lassign [partition_latency [file join $::env(PART_DIR) finish.rpt] $slow_corner] part_early part_mean part_late
+set clock_limit [expr {[tcl::mathfunc::max {*}[clk_arrivals $part_clock_pins $slow_corner]] + $part_late}]
+set clock_trimmed [trim_late_branches $slow_corner {ofe_part} $clock_limit [expr {$clock_limit - 0.45}] 0.15 extracted]
+puts "eco: $clock_trimmed balancing buffers taken out"
 
 # Size up the drivers of nets over the slew target
 # The resizer times the nets that it creates without wire (EST-0027), so
@@ -82,7 +104,6 @@ proc size_up_slow_drivers {block corner} {
   }
   return $resized
 }
-set slow_corner [lindex $corners 0]
 set resized [size_up_slow_drivers $block $slow_corner]
 puts "eco: [dict size $resized] drivers sized up for slew over $slew_target ns ($sram_slew_target ns into SRAMs)"
 
@@ -185,6 +206,48 @@ puts "eco: [llength $split_nets] nets split for slew over $slew_target ns"
 # Size up the cells of paths that miss setup
 # Only sizing is allowed, so that no net without parasitics is made.
 repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap" -max_passes 20
+
+# Delay the clock of the registers that sizing left short of setup
+# A register whose data comes from far can borrow from the paths that it
+# launches. In r19, sizing left win_tready at +0.012 ns here and -0.026 ns
+# in the final layout: 18 levels from pw_credit[2] in the south bus stage,
+# launched 0.14 ns later than captured, while its own paths out had slack to
+# spare. Each register data pin still under 0.1 ns gets an sg13g2_buf_2 at its
+# clock pin, where the register's paths out keep 0.3 ns and its data pin has
+# 0.1 ns of hold slack, so that the hold step below has little to add. The new
+# net clocks one register, so it is a leaf and needs no trunk rule.
+set skew_margin 0.10
+set setup_short {}
+foreach path [find_timing_paths -path_delay max -slack_max $skew_margin -group_path_count 100 -endpoint_path_count 1] {
+  dict set setup_short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set skewed {}
+dict for {name slack} $setup_short {
+  set pin [get_pins $name]
+  if {[get_property $pin direction] ne "input" || [get_property $pin lib_pin_name] ne "D"} {
+    continue
+  }
+  set inst [get_cells -of_objects $pin]
+  set clock_pin [get_pins -quiet -of_objects $inst -filter "lib_pin_name == CLK"]
+  set output [get_pins -quiet -of_objects $inst -filter "lib_pin_name == Q"]
+  if {[llength $clock_pin] != 1 || [llength $output] != 1} {
+    continue
+  }
+  set out_slack [get_property $output slack_max]
+  set hold_slack [get_property $pin slack_min]
+  if {$out_slack < 0.3 || $hold_slack < 0.1} {
+    puts [format "eco: %s at %.3f ns not skewed: paths out %.3f ns, hold %.3f ns" $name $slack $out_slack $hold_slack]
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name useful_skew_buffer -net_name useful_skew_net]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  dict set skewed $name $slack
+  puts [format "eco: %s at %.3f ns, clock delayed (paths out %.3f ns, hold %.3f ns)" $name $slack $out_slack $hold_slack]
+}
+puts "eco: [dict size $skewed] registers' clocks delayed for setup"
 
 # Delay the data pins that hold repair left short
 # repair_timing -hold inserts nothing for an endpoint whose driver also feeds
@@ -564,6 +627,8 @@ add_to_report eco [list \
   nets_in_pieces $split_left \
   trunk_rule_dropped [llength $rule_dropped] \
   slew_split_nets [llength $split_nets] \
+  clock_buffers_trimmed $clock_trimmed \
+  useful_skew_buffers [dict size $skewed] \
   clock_buffers_resized $clock_resized \
   port_check_errors $port_check_errors \
   drc_nets_rerouted [llength $drc_rerouted] \
