@@ -48,6 +48,51 @@ set clock_limit [expr {[tcl::mathfunc::max {*}[clk_arrivals $part_clock_pins $sl
 set clock_trimmed [trim_late_branches $slow_corner {ofe_part} $clock_limit [expr {$clock_limit - 0.45}] 0.15 extracted]
 puts "eco: $clock_trimmed balancing buffers taken out"
 
+# Delay the hubs' leaf branches that came out early
+# In r19's flat timing the earliest core registers (level_tiles, 3.798 ns in
+# the function mode) and, in shift, the ring's registers behind the ring
+# clock multiplexer (3.731 ns, the early end of the 0.667-ns skew) hang on
+# one leaf buffer of the west hub. Flat timing reads about a fifth more
+# spread than this view (0.554 ns against 0.444 ns in a trial on r18's
+# routed top), so a hub leaf buffer with a sink more than 0.40 ns under the
+# limit, and whose latest sink stays a stage under it, gets an sg13g2_buf_4
+# in front of it, on a net that takes the trunk rule. Sinks without a clk
+# latency here (the ring's registers, on ring_clk in the function mode) are
+# passed over; in shift the stage adds about 0.05 ns at the fast corner to
+# the hops from core registers into the ring, whose least hold slack was
+# 0.123 ns in r19's flat timing.
+set raise_floor [expr {$clock_limit - 0.40}]
+set raise_stage 0.15
+set latency {}
+dict for {pin times} [dict get [::clock_arrival::latencies {ofe_part}] clk] {
+  dict set latency [sta::sta_to_db_pin $pin] [expr {1e9 * [dict get $times $slow_corner]}]
+}
+set leaf_range {}
+dict for {sink value} $latency {
+  foreach inst [clock_cells_above $sink 40] {
+    if {[string match "clkbuf_leaf_*_clock_hub_*" [$inst getName]]} {
+      if {[dict exists $leaf_range $inst]} {
+        lassign [dict get $leaf_range $inst] earliest latest
+        dict set leaf_range $inst [list [expr {min($earliest, $value)}] [expr {max($latest, $value)}]]
+      } else {
+        dict set leaf_range $inst [list $value $value]
+      }
+      break
+    }
+  }
+}
+set raised_leaves {}
+dict for {inst range} $leaf_range {
+  lassign $range earliest latest
+  if {$earliest < $raise_floor && $latest + $raise_stage <= $clock_limit} {
+    lappend raised_leaves [$inst getName]
+    lassign [$inst getLocation] x y
+    delay_pins [get_pins "[$inst getName]/A"] 1 sg13g2_buf_4 [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]
+    puts [format "eco: %s delayed a stage, its sinks %.3f to %.3f ns" [$inst getName] $earliest $latest]
+  }
+}
+
 # Size up the drivers of nets over the slew target
 # The resizer times the nets that it creates without wire (EST-0027), so
 # such a net can come out slow once routed. With the extracted parasitics read
@@ -431,18 +476,30 @@ proc tear_up_broken_ports {block} {
   }
   return $broken
 }
-if {[catch {tear_up_broken_ports $block} broken]} {
-  puts "eco: the search for clock input nets off their ports failed: $::errorInfo"
-  error "eco: the port search failed"
-}
-puts "eco: [llength $broken] clock input nets off their ports: $broken"
-if {[llength $broken] > 0} {
-  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
-  foreach name $broken {
-    if {![checked_reaches_port [$block findNet $name]]} {
-      error "eco: $name still does not reach its port"
+proc mend_clock_ports {block drc_report} {
+  if {[catch {tear_up_broken_ports $block} broken]} {
+    puts "eco: the search for clock input nets off their ports failed: $::errorInfo"
+    error "eco: the port search failed"
+  }
+  puts "eco: [llength $broken] clock input nets off their ports: $broken"
+  if {[llength $broken] > 0} {
+    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+    foreach name $broken {
+      if {![checked_reaches_port [$block findNet $name]]} {
+        error "eco: $name still does not reach its port"
+      }
     }
   }
+}
+mend_clock_ports $block $drc_report
+
+# Route the nets torn up, then mend the clock input nets
+# A trial of the clock trim on r18's routed top routed one net again after
+# the mending rounds, and that route left clk off its port (STA-1670 on the
+# extracted parasitics), so every later route is followed by the port check.
+proc route_and_mend {block drc_report} {
+  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  mend_clock_ports $block $drc_report
 }
 
 # Route again each net that the router left in pieces
@@ -541,8 +598,9 @@ global_connect
 puts "eco: late round, [llength $late_cells] new or resized cells, [dict size $late_touched] nets to route again"
 if {[dict size $late_touched] > 0} {
   check_placement -verbose
-  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  route_and_mend $block $drc_report
   antenna_rounds 2 $drc_report 8 "eco: %d nets over the antenna rule after the late route %d"
+  mend_clock_ports $block $drc_report
   save_and_extract eco
 }
 # In r14's fourth eco run the second round left the same 17 nets in pieces
@@ -584,32 +642,37 @@ for {set round 1} {$round <= 3} {incr round} {
   if {[llength $rule_dropped] > 0} {
     puts "eco: trunk rule dropped on [llength $rule_dropped] nets still in pieces: $rule_dropped"
   }
-  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  route_and_mend $block $drc_report
   save_and_extract eco
 }
 
 # Route again the nets that this stage's router left in violation, when few
 # r15's first eco run left 5 violations, all on one net beside line-buffer
-# strip 2's pins.
+# strip 2's pins, and a trial of the clock trim on r18's routed top left 42,
+# all on one split net beside strip 3 (shorts to VDD on Metal4), so the limit
+# counts nets rather than violations.
 set eco_violations [router_violations $drc_report]
+set violating {}
+foreach name [violation_nets $drc_report] {
+  set net [find_net_by_name $block $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of the router's report is not in the database"
+  }
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set violating [$net getName] $net
+  }
+}
 set drc_rerouted {}
-if {$eco_violations > 0 && $eco_violations <= $reroute_limit} {
-  foreach name [violation_nets $drc_report] {
-    set net [find_net_by_name $block $name]
-    if {$net eq "NULL"} {
-      error "eco: net $name of the router's report is not in the database"
-    }
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend drc_rerouted [$net getName]
-    }
+if {[dict size $violating] > 0 && [dict size $violating] <= $reroute_limit} {
+  dict for {name net} $violating {
+    odb::dbWire_destroy [$net getWire]
+    lappend drc_rerouted $name
   }
-  set drc_rerouted [lsort -unique $drc_rerouted]
   puts "eco: [llength $drc_rerouted] nets of the router's $eco_violations violations routed again: $drc_rerouted"
-  if {[llength $drc_rerouted] > 0} {
-    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
-    save_and_extract eco
-  }
+  route_and_mend $block $drc_report
+  save_and_extract eco
+} elseif {[dict size $violating] > $reroute_limit} {
+  puts "eco: the router's $eco_violations violations fall on [dict size $violating] nets, over $reroute_limit, so they stand"
 }
 set split_left [llength [split_nets $slow_spef]]
 puts "eco: $split_left nets in pieces left"
@@ -628,6 +691,7 @@ add_to_report eco [list \
   trunk_rule_dropped [llength $rule_dropped] \
   slew_split_nets [llength $split_nets] \
   clock_buffers_trimmed $clock_trimmed \
+  clock_leaves_delayed [llength $raised_leaves] \
   useful_skew_buffers [dict size $skewed] \
   clock_buffers_resized $clock_resized \
   port_check_errors $port_check_errors \
