@@ -959,6 +959,14 @@ top as the routing stage. The eco stage edits the routed top instead and
 routes only the edited nets again. Only sizing is used on setup paths, so no
 net is made without parasitics. The stage works in this order:
 
+#. Take one balancing stage off each clock branch whose registers routing
+   left later than the partitions' latest register, where every register
+   below the stage stays within 0.45 ns of that limit. The clock-tree stage
+   makes the same trim on placement parasitics.
+#. Put an ``sg13g2_buf_4`` in front of each hub leaf buffer whose earliest
+   register is more than 0.40 ns under the limit and whose latest stays a
+   stage under it. The flat skew reads about a fifth more than the top's own
+   view of it, so 0.40 ns there keeps the flat spread near 0.5 ns.
 #. Size up the driver of every signal net over its slew target at the slow
    corner. The target is 0.95 ns, under the 1.0 ns limit, and 0.50 ns on a net
    into a strip or bank, whose input limit is 0.595 ns.
@@ -968,6 +976,9 @@ net is made without parasitics. The stage works in this order:
 #. Split each net still over its target at its largest driver with a buffer
    halfway between the driver and the mean place of its loads.
 #. Size the cells of paths that miss setup.
+#. Put an ``sg13g2_buf_2`` at the clock pin of each register whose data pin
+   is still under 0.1 ns of setup slack, where the register's own paths out
+   keep 0.3 ns and its data pin has 0.1 ns of hold slack (useful skew).
 #. Put a delay cell at each data pin that hold repair left short, where its
    setup slack allows.
 #. Put a delay cell at each scan input of a core register that a ring
@@ -979,6 +990,12 @@ net is made without parasitics. The stage works in this order:
    (the late round).
 #. Join the trunk-rule clock nets that the router left in pieces in one
    mending round.
+#. Route again the nets that the router left in violation, when they are no
+   more than 20 nets.
+
+After every route the stage checks that each clock input net still reaches
+its port, and routes a net that does not again, because extraction writes such
+a net without connections.
 
 In run r19 the stage sized 47 drivers, split 46 nets, resized 12 clock
 buffers, delayed 85 hold endpoints and 37 scan hops, and the late round sized

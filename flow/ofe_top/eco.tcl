@@ -497,8 +497,8 @@ mend_clock_ports $block $drc_report
 # A trial of the clock trim on r18's routed top routed one net again after
 # the mending rounds, and that route left clk off its port (STA-1670 on the
 # extracted parasitics), so every later route is followed by the port check.
-proc route_and_mend {block drc_report} {
-  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+proc route_and_mend {block drc_report {iterations 8}} {
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   mend_clock_ports $block $drc_report
 }
 
@@ -650,30 +650,40 @@ for {set round 1} {$round <= 3} {incr round} {
 # r15's first eco run left 5 violations, all on one net beside line-buffer
 # strip 2's pins, and a trial of the clock trim on r18's routed top left 42,
 # all on one split net beside strip 3 (shorts to VDD on Metal4), so the limit
-# counts nets rather than violations.
-set eco_violations [router_violations $drc_report]
-set violating {}
-foreach name [violation_nets $drc_report] {
-  set net [find_net_by_name $block $name]
-  if {$net eq "NULL"} {
-    error "eco: net $name of the router's report is not in the database"
-  }
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    dict set violating [$net getName] $net
-  }
-}
+# counts nets rather than violations. Routed again on their old guides, the
+# nets of r20's first eco run kept their 16 violations (shorts and spacing on
+# TopMetal1 and TopMetal2 along strip 2's north edge), so each round gives
+# them new guides and the router its full count of iterations, in up to two
+# rounds.
 set drc_rerouted {}
-if {[dict size $violating] > 0 && [dict size $violating] <= $reroute_limit} {
-  dict for {name net} $violating {
-    odb::dbWire_destroy [$net getWire]
-    lappend drc_rerouted $name
+for {set round 1} {$round <= 2} {incr round} {
+  set eco_violations [router_violations $drc_report]
+  set violating {}
+  foreach name [violation_nets $drc_report] {
+    set net [find_net_by_name $block $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of the router's report is not in the database"
+    }
+    if {![$net isSpecial]} {
+      dict set violating [$net getName] $net
+    }
   }
-  puts "eco: [llength $drc_rerouted] nets of the router's $eco_violations violations routed again: $drc_rerouted"
-  route_and_mend $block $drc_report
+  if {[dict size $violating] == 0} {
+    break
+  }
+  if {[dict size $violating] > $reroute_limit} {
+    puts "eco: the router's $eco_violations violations fall on [dict size $violating] nets, over $reroute_limit, so they stand"
+    break
+  }
+  global_route -start_incremental
+  remove_wiring $violating
+  global_route -end_incremental
+  puts "eco: round $round, [dict size $violating] nets of the router's $eco_violations violations routed again: [dict keys $violating]"
+  lappend drc_rerouted {*}[dict keys $violating]
+  route_and_mend $block $drc_report 64
   save_and_extract eco
-} elseif {[dict size $violating] > $reroute_limit} {
-  puts "eco: the router's $eco_violations violations fall on [dict size $violating] nets, over $reroute_limit, so they stand"
 }
+set drc_rerouted [lsort -unique $drc_rerouted]
 set split_left [llength [split_nets $slow_spef]]
 puts "eco: $split_left nets in pieces left"
 
