@@ -2,7 +2,7 @@
 
 set ::env(CORNERS) "slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C"
 set ::clock_tree_built 1
-set design_input $::env(OUT_DIR)/eco.odb
+set design_input $::env(OUT_DIR)/reroute.odb
 source flow/setup.tcl
 source flow/ofe_part/timing.tcl
 
