@@ -93,6 +93,51 @@ proc route_and_mend {block drc_report {iterations 8}} {
   mend_clock_ports $block $drc_report
 }
 
+proc split_nets {spef} {
+  set names {}
+  set split {}
+  set channel [open $spef]
+  set net ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
+      dict set names $id $name
+    } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
+      set pins {}
+      set parent [dict create]
+      set section conn
+    } elseif {$net eq ""} {
+      continue
+    } elseif {$line eq "*CAP" || $line eq "*RES"} {
+      set section [string tolower [string range $line 1 end]]
+    } elseif {$line eq "*END"} {
+      set roots {}
+      foreach pin $pins {
+        while {[dict exists $parent $pin]} {
+          set pin [dict get $parent $pin]
+        }
+        dict set roots $pin 1
+      }
+      if {[dict size $roots] > 1} {
+        lappend split [string map {\\ {}} [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]]
+      }
+      set net ""
+    } elseif {$section eq "conn" && [regexp {^\*[IP] (\S+)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {$section eq "res" && [regexp {^[0-9]+ (\S+) (\S+)} $line -> a b]} {
+      foreach node {a b} {
+        while {[dict exists $parent [set $node]]} {
+          set $node [dict get $parent [set $node]]
+        }
+      }
+      if {$a ne $b} {
+        dict set parent $a $b
+      }
+    }
+  }
+  close $channel
+  return $split
+}
+
 # Route the nets in violation again, in a session of their own
 # Within the eco stage's session, the two nets that r20's eco run left in
 # violation (16 shorts and spacing misses on TopMetal1 and TopMetal2 along
@@ -131,10 +176,58 @@ for {set round 1} {$round <= 2} {incr round} {
   lappend rerouted {*}[dict keys $violating]
   route_and_mend $block $drc_report 64
 }
+
+# Join the trunk-rule clock nets that this route left in pieces
+# A route in a session of its own leaves the trunk-rule nets kept from the
+# earlier stages in pieces, as the eco stage's first route does (63 nets in
+# the first reroute run of r20, which went on to extraction so); one more
+# route of those nets joins them.
+save_and_extract reroute
+set slow_spef [file join $out_dir reroute_slow_1p08V_125C.spef]
+set rule_dropped {}
+set split_first -1
+for {set round 1} {$round <= 3} {incr round} {
+  set split [split_nets $slow_spef]
+  puts "reroute: [llength $split] nets in pieces after routing: [lrange $split 0 9]"
+  if {$split_first < 0} {
+    set split_first [llength $split]
+  }
+  if {[llength $split] == 0} {
+    break
+  }
+  foreach name $split {
+    # The extracted network names a net without the escapes of its brackets,
+    # which the database keeps: in r15's first eco run the 14 nets still in
+    # pieces after two rounds all had brackets in their names, were not found
+    # and so were never routed again.
+    set net [find_net_by_name $block $name]
+    if {$net eq "NULL"} {
+      error "reroute: net $name of the extracted network is not in the database"
+    }
+    if {$round == 3 && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      lappend rule_dropped $name
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[llength $rule_dropped] > 0} {
+    puts "reroute: trunk rule dropped on [llength $rule_dropped] nets still in pieces: $rule_dropped"
+  }
+  route_and_mend $block $drc_report
+  save_and_extract reroute
+}
+
+set split_left [llength [split_nets $slow_spef]]
+puts "reroute: $split_left nets in pieces left"
 set violations [router_violations $drc_report]
 puts "reroute: $violations router violations"
 
 save_routed_stage reroute [list \
   router_violations $violations \
+  nets_in_pieces_before_mending $split_first \
+  nets_in_pieces $split_left \
+  trunk_rule_dropped [llength $rule_dropped] \
   nets_rerouted [llength [lsort -unique $rerouted]] \
   port_check_errors $port_check_errors]
