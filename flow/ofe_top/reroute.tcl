@@ -224,7 +224,13 @@ puts "reroute: $split_left nets in pieces left"
 set violations [router_violations $drc_report]
 puts "reroute: $violations router violations"
 
-save_routed_stage reroute [list \
+# Report
+# The database stays as saved after the last route: extraction drops the
+# router's patches, and the first full run of this stage, which saved once
+# more after it, left 9,304 minimum-area violations for sign-off (r20).
+report_stage reroute
+report_stage_timing reroute
+add_to_report reroute [list \
   router_violations $violations \
   nets_in_pieces_before_mending $split_first \
   nets_in_pieces $split_left \
