@@ -11,10 +11,10 @@ fixed for each finding, and no requirement was eased.
 The tests named below are runs of the testbench (``workload``, ``level_start``,
 ``frames``, ``config``, ``resets``), of the project's own scripts, or of the
 flow and the sign-off. Sign-off's bench check runs all nine testbench runs. On
-the frozen RTL (commit f12cd6f) it passes at both levels in run r19, with a
-tile interval of 66.46 cycles and a latency of 272 cycles. Each status names
-the run whose record shows the result. Run r19 is the layout at the fixed
-outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
+the frozen RTL (commit f12cd6f) it passes at both levels in runs r19 and
+r20, with a tile interval of 66.46 cycles and a latency of 272 cycles. Each
+status names the run whose record shows the result. Run r20 is the layout
+at the fixed outline built from an empty build folder (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
      - ``workload`` run with both streams at full rate across band boundaries
        (figure ``tile_interval_cycles``, limit 68). RTL assertion that the
        staging buffer never overflows.
-     - Passed in r19 (sign-off's bench check, ``workload`` at 66.46 cycles)
+     - Passed in r20 (sign-off's bench check, ``workload`` at 66.46 cycles)
    * - R2
      - With a fixed slot for each line, line 8b+8 can overwrite line 8b only
        behind the cutter, so that line completes with tile 239. Tile 0 of band
@@ -55,7 +55,7 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
        68 from the second band on, band boundaries included. Model test in
        the ``frames`` run of the address sequence over all bands of a level
        at W = 240 and W = 120.
-     - Passed in r19 (sign-off's bench check, ``workload`` and ``frames``)
+     - Passed in r20 (sign-off's bench check, ``workload`` and ``frames``)
    * - R3
      - At a level start, windows 0 to 3 fill idle partitions. Window 4 trickles
        into ``u_part0`` during search 0, and its last beat is accepted at
@@ -70,7 +70,7 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
      - ``level_start`` run with the window source always valid from a level
        start, each vector at ``LATENCY`` (figure ``latency_cycles``, limit
        280).
-     - Passed in r19 (sign-off's bench check, ``level_start``, latency 272
+     - Passed in r20 (sign-off's bench check, ``level_start``, latency 272
        cycles)
    * - R4
      - Over a bank only TopMetal1 runs vertically, 239 tracks over 784 um, and
@@ -86,14 +86,12 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
        turn north and south between the strips and the cluster.
      - Global routing of each level without overflow, kept as a run record.
        Floorplan check in CI (macro orientation, channels, pin sides).
-     - Passed in r19. Global routing of the r19 layouts, made in run r18
-       at the fixed outline, has no overflow on any layer at either level.
-       Sign-off's routing, DRC and LVS checks are clean at both levels
-       (r19). The floorplan check passes every item of the partition, placed
-       and final (8 of 8), and of the top's placed layout (15 of 15). On the
-       top's final layout its 11 items on orientation, channels, pin sides,
-       layers and chains pass, and its four fence items cannot be judged,
-       because the routing stage takes the fences down (r19).
+     - Passed in r20. Global routing of both levels at the fixed outline
+       has no overflow on any layer. Sign-off's routing, DRC and LVS checks
+       are clean at both levels (r20). The floorplan check passes every item
+       of the partition, placed and final (8 of 8), and of the top, placed
+       and final (15 of 15); on the final top the fence items read the
+       fences that the routing stage records before it takes them down.
    * - R5
      - At the change from level 0 to level 1, the ``pix_tuser`` beat is
        accepted while 120 tiles of band 134 are still uncut. Switching the
@@ -108,7 +106,7 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
      - ``frames`` run of two frames, each level 0 then level 1 at reduced
        width and height with a partial band, with a ring write and commit
        during the first frame and all vectors checked against the model.
-     - Passed in r19 (sign-off's bench check, ``frames``)
+     - Passed in r20 (sign-off's bench check, ``frames``)
    * - R6
      - The release flip-flops of ``rst_n`` and ``ring_rst_n`` sit on the
        chains. When a 0 reaches a synchronizer's last stage during shift, it
@@ -119,7 +117,7 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
        straight through, and both reset pins are held inactive in shift.
      - Scan shift simulation through all chains of both levels on the final
        netlists, with runs of 0 and 1 long enough to pass each synchronizer.
-     - Passed in r19. ``make scan-part`` on the final partition netlist (8
+     - Passed in r20. ``make scan-part`` on the final partition netlist (8
        chains of 646 to 647 flops, runs of 663 zeros and 663 ones) and
        ``make scan-top`` on the final netlists of both levels (36 chains,
        longest 777 flops, runs of 793 zeros and 793 ones) pass.
@@ -133,14 +131,12 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
        the fast corner met with hold buffers.
      - Flat timing run, with skew over all registers and SRAM clock pins and
        setup on the SRAM read paths at the slow aged corner.
-     - Open in r19 on skew and on the flat setup margin. In the flat timing the
-       spread over the clock pins at the slow corner is 0.601 ns in func
-       and 0.667 ns in shift, from ``level_tiles[5]`` at
-       3.798 ns (in shift the ring registers at 3.731 ns) to a line-buffer
-       capture register at 4.399 ns. No SRAM clock pin is at either end of
-       the spread. Hold is met in both modes (worst +0.042 ns). Setup misses
-       by 0.026 ns on ``pw_credit[3]`` to ``win_tready``, which is not an SRAM
-       read.
+     - Passed in r20. In the flat timing the spread over every register and
+       SRAM clock pin at the slow corner is 0.389 ns in func and 0.447 ns in
+       shift, the insertion delay 4.342 ns, setup +0.182 ns and hold at
+       least +0.022 ns in both modes at both corners. In r19 the spread was
+       0.601 and 0.667 ns and setup -0.026 ns; the eco stage's clock trim,
+       leaf raise and useful skew closed them (see the r20 record).
    * - S1
      - A level start copied the new set while up to eight tiles of the old
        level were still in the partitions, so the last tiles of the old level
@@ -152,7 +148,7 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
        level-1 ``pix_tuser`` beat waiting from the moment level 0's last tile
        is cut, and each vector checked against the model with the bias of
        its level.
-     - Passed in r19 (sign-off's bench check, ``config``)
+     - Passed in r20 (sign-off's bench check, ``config``)
    * - S2
      - Mode ``shift`` held ``scan_en`` at 1 by case analysis, so the capture
        paths between ring and core registers were timed in no mode.
@@ -162,9 +158,9 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
        ring registers included. The asynchronous exception between the clocks
        applies only in ``func``.
      - Sign-off timing in mode ``shift`` at the fast corner.
-     - Passed in r19. Sign-off's slack check meets setup and hold in both
+     - Passed in r20. Sign-off's slack check meets setup and hold in both
        modes at all three corners at both levels. Flat timing meets hold in
-       ``shift`` (+0.042 ns fast, +0.193 ns slow).
+       ``shift`` (+0.022 ns fast, +0.084 ns slow).
    * - S3
      - A level could start while software was halfway through writing its
        configuration, and run with a mix of old and new values.
@@ -174,7 +170,7 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
      - ``config`` run that writes the next level's WIDTH without LINES or
        COMMIT while a level runs. The next level must wait for COMMIT and then
        run with the whole set.
-     - Passed in r19 (sign-off's bench check, ``config``)
+     - Passed in r20 (sign-off's bench check, ``config``)
    * - S4
      - A core reset alone returned the core's sets to their reset values while
        the ring still held and reported the configuration that software had
@@ -184,7 +180,7 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
        level start waits for it.
      - ``resets`` run with a core reset alone, after which the next level
        runs with the committed set.
-     - Passed in r19 (sign-off's bench check, ``resets``)
+     - Passed in r20 (sign-off's bench check, ``resets``)
    * - S5
      - After a core reset in mid-window, the window source went on offering
        the rest of the old window. Those beats were taken as the new level's
@@ -196,10 +192,10 @@ outline (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
      - ``resets`` run with a core reset in mid-window and the old window's
        rest offered afterwards, then all vectors of the next level checked
        against the model.
-     - Passed in r19 (sign-off's bench check, ``resets``)
+     - Passed in r20 (sign-off's bench check, ``resets``)
 
-Two items are open in r19. The flat timing of R7 is one. The other belongs to
-no finding: the clock-layer report, which must show every clock trunk on
-Metal4 or Metal5 at double width, fails on 36 of 876 trunk nets in the
-partition and 30 of 1,048 at the top, where the detailed router wires parts of
-them on lower layers outside its guides.
+One item is open in r20, and it belongs to no finding: the clock-layer
+report, which must show every clock trunk on Metal4 or Metal5 at double
+width, fails on 36 of 876 trunk nets in the partition and 30 of 1,035 at the
+top, where the detailed router wires parts of them on lower layers outside
+its guides.

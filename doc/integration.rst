@@ -8,10 +8,10 @@ frame-store readers on the west, the tracker on the east, the register ring on
 the north and the test and clock distribution on the south. The block has one
 supply domain and two clocks.
 
-The block is not signed off. Both levels give SIGNOFF PASS in run r19, but
-the project's flat timing across the hierarchy misses setup by 0.026 ns and
-the core skew limit by 0.001 ns (``func``) and 0.067 ns (``shift``), and the
-clock-layer report fails at both levels (see `What was not checked`_).
+Both levels give SIGNOFF PASS in run r20, and the project's flat timing
+across the hierarchy meets setup, hold, skew and insertion delay in both
+modes. The clock-layer report still fails at both levels, so one hand-off
+item is open (see `What was not checked`_).
 
 The port list, formats and behaviour are given in *haapsalu-ofe interface*,
 section "Ports", and the constants such as ``LATENCY`` in section
@@ -45,13 +45,13 @@ die.
    * - the specification's range of the die
      - 16.40 to 16.82 mm2, aspect 1.57 to 1.63
      - 1.770 to 1.820 mm2, aspect 1.47 to 1.53
-   * - utilization at the final layout (r19)
+   * - utilization at the final layout (r20)
      - 50.0%
      - 52.9%
 
 The derivation of both outlines is in *haapsalu-ofe specification*, section
 "Floorplan". Sign-off's ``goals`` check holds both dies to their ranges
-(r19).
+(r20).
 
 Pins and layers
 ===============
@@ -98,7 +98,7 @@ floorplan stage's rules at the fixed outline.
      - Metal4
      - x = 3316 to 3355 um, under the partitions' vertical channel
 
-The floorplan check counts 427 pins, none off its side (r19).
+The floorplan check counts 427 pins, none off its side (r20).
 
 The block routes Metal1 to TopMetal2, the whole stack of the kit. Its abstract
 is written with every layer that the block uses obstructed over the whole
@@ -177,7 +177,7 @@ width.
 
 Your clock tree must allow for the block's insertion delay from the ``clk``
 pin. The project's flat timing measures it over every register and SRAM clock
-pin of both levels (run r19):
+pin of both levels (run r20):
 
 .. list-table::
    :header-rows: 1
@@ -189,24 +189,24 @@ pin of both levels (run r19):
      - spread (ns)
      - clock pins
    * - ``func``, slow
-     - 3.798
-     - 4.399
-     - 0.601
+     - 3.917
+     - 4.306
+     - 0.389
      - 23,673
    * - ``func``, fast
-     - 1.579
-     - 1.870
-     - 0.291
+     - 1.616
+     - 1.855
+     - 0.240
      - 23,673
    * - ``shift``, slow
-     - 3.731
-     - 4.399
-     - 0.667
+     - 3.895
+     - 4.342
+     - 0.447
      - 23,801
    * - ``shift``, fast
-     - 1.548
-     - 1.870
-     - 0.322
+     - 1.616
+     - 1.855
+     - 0.240
      - 23,801
 
 The specification's limits are 5.1 ns of insertion delay and 0.6 ns of skew.
@@ -268,7 +268,7 @@ from ``scan_in[n]`` to ``scan_out[n]``.
 
    * - chains
      - level
-     - flip-flops per chain (r19)
+     - flip-flops per chain (r20)
    * - 0 to 3
      - ``ofe_top``
      - 776, 776, 776 and 777
@@ -286,7 +286,7 @@ from ``scan_in[n]`` to ``scan_out[n]``.
      - 647 on chain 28, 646 on the others
 
 Within each level the chains are balanced to the specification's 10% (spread
-0.1% at the top and 0.2% in the partition, r19). The longest chain has 777
+0.1% at the top and 0.2% in the partition, r20). The longest chain has 777
 flip-flops, so a full load takes 777 shift cycles. The chains are stitched by
 location after global placement, and their order is known only from the final
 netlists. The RTL ties ``scan_out`` to 0.
@@ -469,9 +469,9 @@ To see the check fail, tighten a group's budget, for example
 ``make views PORT_BUDGET='win_*=4.8'``, which fails ``win_*`` with 4.701 ns
 left outside in r17.
 
-``make views`` has run on the databases of run r17 only, where it took
-1 min 54 s with four threads. It has not run on r19's databases. The check
-gave:
+``make views`` ran on the databases of run r20, where it built every view
+of both levels in about four minutes with four threads, and the check gave
+(one scan input is held constant by case analysis):
 
 .. list-table::
    :header-rows: 1
@@ -490,73 +490,73 @@ gave:
      - ``clk``
      - 259
      - 4.20
-     - 0.501
-     - 4.701
+     - 0.512
+     - 4.712
      - ``win_tvalid``
    * - ``win_*``
      - out
      - ``clk``
      - 1
      - 4.20
-     - 2.584
-     - 6.784
+     - 2.568
+     - 6.768
      - ``win_tready``
    * - ``pix_*``
      - in
      - ``clk``
      - 35
      - 3.40
-     - 0.524
-     - 3.924
+     - 0.733
+     - 4.133
      - ``pix_tvalid``
    * - ``pix_*``
      - out
      - ``clk``
      - 1
      - 3.40
-     - 3.582
-     - 6.982
+     - 3.498
+     - 6.898
      - ``pix_tready``
    * - ``vec_*``
      - out
      - ``clk``
      - 35
      - 3.80
-     - 3.425
-     - 7.225
+     - 3.445
+     - 7.245
      - ``vec_first``
    * - ``ring_in_*``
      - in
      - ``ring_clk``
      - 9
      - 20.00
-     - 28.297
-     - 48.297
-     - ``ring_in_data[6]``
+     - 27.749
+     - 47.749
+     - ``ring_in_data[0]``
    * - ``ring_out_*``
      - out
      - ``ring_clk``
      - 9
      - 20.00
-     - 28.345
-     - 48.345
-     - ``ring_out_data[5]``
+     - 28.325
+     - 48.325
+     - ``ring_out_data[3]``
    * - other
      - in
      - ``clk``, ``ring_clk``
      - 40
      - 3.40
-     - 2.024
-     - 5.424
+     - 1.939
+     - 5.339
      - ``scan_in[8]``
    * - other
      - out
      - ``clk``
      - 36
      - 3.40
-     - 1.817
-     - 5.217
-     - ``scan_out[15]``
+     - 1.639
+     - 5.039
+     - ``scan_out[10]``
 
 ``test_mode`` is held constant in ``func`` and has no timing.
 
@@ -644,20 +644,20 @@ fails on a pin over the specification's 0.5 ns.
    :widths: 20 40 40
 
    * - level
-     - clock-layer report (r19)
-     - clock slew, worst at the slow corner (r19)
+     - clock-layer report (r20)
+     - clock slew, worst at the slow corner (r20)
    * - ``ofe_part``
      - fails, 36 of 876 trunk nets
      - 0.181 ns, 0 of 9,431 pins over
    * - ``ofe_top``
-     - fails, 30 of 1,048 trunk nets (worst ``clock_input``, 1,071.8 um off
-       the clock layers)
-     - 0.387 ns, 0 of 6,570 pins over
+     - fails, 30 of 1,035 trunk nets (worst ``clock_input33136``, 994.1 um
+       off the clock layers)
+     - 0.378 ns, 0 of 6,540 pins over
 
 The failing trunks keep to Metal4 and Metal5 in the global router's guides.
 The detailed router wires parts of them on Metal2 and Metal3 outside the
-guides, more so where the partition's repair stage and the top's eco stage
-route clock nets again. No cure has been found, so the report is open.
+guides, more so where the partition's repair stage and the top's eco and
+reroute stages route clock nets again. No cure has been found, so the report is open.
 
 Partition
 =========
@@ -737,24 +737,19 @@ What was not checked
 
 The following are open, or were not run, at this release:
 
-- Flat timing across the hierarchy (r19) misses setup by 0.026 ns at the slow
-  corner on ``pw_credit[3]`` to ``win_tready``, and misses the 0.6 ns skew
-  limit in both modes. Sign-off of the top alone meets setup with 0.125 ns.
-- The clock-layer report fails at both levels (r19).
-- ``make signoff`` has not run from a clean checkout to its end. In r19 the
-  partition's repair stage and the top's eco and finishing stages were rerun
-  by hand on r18's routed databases, and the top's earlier stages were built
-  with r18's partition views, whose LEF is the same as r19's.
-- ``make views`` and the integrator port check have run on r17's databases
-  only, so no view of the r19 layout has been checked.
+- The clock-layer report fails at both levels (r20).
+- ``make signoff`` has not run from a clean checkout to its end as one
+  command. Run r20 built both levels from an empty build folder, stopped
+  and resumed at stage boundaries to take in flow commits, and its sign-off
+  runs were started beside its own checks.
+- The integrator port check times setup in ``func`` at the slow corner only
+  (r20); hold and ``shift`` at the block's ports rest on the block's
+  sign-off.
 - At the top, sign-off's DRC runs the kit's main rules only, because with the
   extra rules the deck did not end on the top. The partition's DRC includes
   them.
-- The floorplan check passes 15 of 15 items on the top's placed layout but
-  only 11 on the final one (r19). The four fence items cannot be judged
-  there, because the routing stage takes the fences down.
 - The IR-drop figures are static. No dynamic drop or electromigration check
   was run.
 - No test patterns were generated and no fault coverage was measured. Only
-  the scan shift simulation through every chain was run (r19).
+  the scan shift simulation through every chain was run (r20).
 - The insertion delay of ``ring_clk`` in ``func`` is not reported.

@@ -294,7 +294,7 @@ While the owning partition still searches, only one of its four banks is free
 in most cycles, and the window is accepted as fast as the partition drains its
 staging buffer. With both streams at full rate over full-width bands, a window
 and its vector follow every 66.46 cycles on average (the testbench's
-``workload`` run in sign-off's bench check, run r19), 1.54 cycles inside the
+``workload`` run in sign-off's bench check, runs r19 and r20), 1.54 cycles inside the
 68-cycle tile interval.
 
 While the block waits for window 0 of a level that is not yet ready,

@@ -313,7 +313,7 @@ travel on a separate bus and take no cycles of a window slot.
 
 The testbench's ``workload`` run measures 66.46 cycles on three full-width
 level-0 bands with both streams at full rate (``SAD_COLS`` = 12, frozen RTL,
-sign-off's bench check in run r19). That is 1.54 cycles, or 2.3%, inside the
+sign-off's bench check in runs r19 and r20). That is 1.54 cycles, or 2.3%, inside the
 68-cycle interval. From the second band on, no two vectors are more than 67 cycles
 apart, at the band boundaries included. Only the first windows of a level come
 farther apart, while the partitions fill.
@@ -511,7 +511,7 @@ top's own sink latencies is aligned with the partitions' registers, the
 earlier partition pair gets ``sg13g2_buf_4`` stages of about 0.1 ns each, and
 branches that end later than the partitions' latest register are trimmed.
 
-The flat timing of run r19 gives these figures at the slow corner, against the
+The flat timing of run r20 gives these figures at the slow corner, against the
 targets of 0.6 ns of skew and 5.1 ns of insertion delay:
 
 .. list-table::
@@ -524,22 +524,23 @@ targets of 0.6 ns of skew and 5.1 ns of insertion delay:
      - skew (ns)
      - insertion margin (ns)
    * - ``func``
-     - 3.798
-     - 4.399
-     - 0.601
-     - 0.701
+     - 3.917
+     - 4.306
+     - 0.389
+     - 0.794
    * - ``shift``
-     - 3.731
-     - 4.399
-     - 0.667
-     - 0.701
+     - 3.895
+     - 4.342
+     - 0.447
+     - 0.758
 
-The insertion delay is met with 0.701 ns to spare. The skew is 0.001 ns over
-in ``func`` and 0.067 ns over in ``shift``, where the ring registers, clocked
-through ``ofe_clock_mux``, are the earliest. At the clock-tree stage the trim
-held the top's registers to the partitions' latest (3.996 ns), and routing
-moved the latest line-buffer capture registers to 4.399 ns. Both misses are
-open.
+Both are met. In run r19 the skew was 0.601 ns in ``func`` and 0.667 ns in
+``shift``: the clock-tree stage trims against placement parasitics, routing
+moved the line-buffer capture registers 0.4 ns later, and in ``shift`` the
+ring registers behind ``ofe_clock_mux`` were the earliest. The eco stage now
+trims again on the routed parasitics and delays the west hub's early leaf
+branch, which clocks both the level control's early registers and the ring
+clock multiplexer's ``clk`` leg (see `Flow`_).
 
 The global router treats a net that ends on a clock gate's clock pin as a leaf
 net and may route it on any layer. In r16 (partition) and r17 (top) it ran 22
@@ -557,13 +558,13 @@ own tree, which would otherwise arrive ahead of the gated branches and widen the
 spread of the partition's registers in the flat design.
 
 The project's clock-layer report checks the routed trunks on each level's
-final layout. In run r19 it fails on 36 of 876 trunk nets in the partition and
-30 of 1,048 at the top. The global router's guides keep these trunks on Metal4
+final layout. In run r20 it fails on 36 of 876 trunk nets in the partition and
+30 of 1,035 at the top. The global router's guides keep these trunks on Metal4
 and Metal5, but the detailed router wires parts of them on Metal2 and Metal3
 outside its guides, more so where the partition's repair stage and the top's
-eco stage route clock nets again. No cure has been found, and the report is
-open. The clock slew on the same layouts is at most 0.181 ns in the partition
-and 0.387 ns at the top at the slow corner, against 0.5 ns (r19).
+eco and reroute stages route clock nets again. No cure has been found, and the
+report is open. The clock slew on the same layouts is at most 0.181 ns in the
+partition and 0.378 ns at the top at the slow corner, against 0.5 ns (r20).
 
 Crossings between the domains carry only two kinds of signal. The
 configuration set and its flags sit in a payload register that is held stable
@@ -735,8 +736,8 @@ Partition
    * - sign-off range of the die
      - 1.770 to 1.820 mm2, aspect 1.47 to 1.53
 
-On the laid core, r16's cells and banks come to 52.0%. The layout of run r19
-at this outline measures 47.1% after placement and 52.9% on the final layout,
+On the laid core, r16's cells and banks come to 52.0%. The layouts of runs r19 and r20
+at this outline measure 47.1% after placement and 52.9% on the final layout,
 0.9 points over the target and inside the floorplan check's band of 46% to
 54%.
 
@@ -837,7 +838,7 @@ partitions of each pair. Vectors run east along the horizontal channel to the
 collector. ``clk`` and ``rst_n`` enter from the south under the cluster's
 vertical channel.
 
-The layout of run r19 at this outline measures 49.6% after placement and 50.0%
+The layouts of runs r19 and r20 at this outline measure 49.6% after placement and 50.0%
 on the final layout. The strip pin channels are 52.02 um (north) and 50.58 um
 (south), at least the 40 um that the plan asks for.
 
@@ -930,6 +931,10 @@ new one. A stage reruns when the content of its inputs changes.
    * - eco (top)
      - Repairs the routed top on the routing stage's extracted parasitics,
        as described below.
+   * - reroute (top)
+     - Routes the nets that the eco stage left in violation again in a
+       session of its own and joins the trunk-rule nets that its route
+       leaves in pieces.
    * - finishing
      - Fills the empty sites, streams the GDS and extracts parasitics at each
        corner. At the top it first cuts the grid's TopMetal1 straps over the
@@ -997,10 +1002,16 @@ After every route the stage checks that each clock input net still reaches
 its port, and routes a net that does not again, because extraction writes such
 a net without connections.
 
-In run r19 the stage sized 47 drivers, split 46 nets, resized 12 clock
-buffers, delayed 85 hold endpoints and 37 scan hops, and the late round sized
-15 drivers and split 15 nets. The router left 70 trunk-rule nets in pieces,
-and the mending round joined all of them, with no router violation left.
+In run r20 the stage delayed one hub leaf branch, sized 49 drivers, split 48
+nets, resized 20 clock buffers, delayed two registers' clocks for setup, 69
+hold endpoints and 36 scan hops, and the late round sized 11 drivers and split
+10 nets. The router left 70 trunk-rule nets in pieces, which the mending round
+joined, and 16 violations on two nets of the late round, which it kept within
+the stage's session. The reroute stage that follows routes such nets again in
+a session of its own, joins the trunk-rule nets that its route leaves in
+pieces (63 in r20) and keeps the database as saved after its last route,
+since extraction drops the router's patches. In r20 it left no violation and
+no net in pieces.
 
 Verification
 ============
@@ -1067,8 +1078,8 @@ Results
 
 These results are from the frozen RTL (commit f12cd6f, see `RTL freeze`_)
 with the testbench as it now stands. Sign-off's bench, coverage and mutant
-checks pass at both levels in run r19, and the scan shift and four-state
-checks were run on r19's final netlists.
+checks pass at both levels in run r20, and the scan shift and four-state
+checks were run on r20's final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -1092,7 +1103,7 @@ checks were run on r19's final netlists.
    * - four-state check
      - passes, 1,088 cycles, 4 vectors
      -
-   * - scan shift, final netlists (r19)
+   * - scan shift, final netlists (r20)
      - passes, 4 chains of 776 to 777 flops and the partitions' 32 chains
      - passes, 8 chains of 646 to 647 flops
 
