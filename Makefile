@@ -170,8 +170,8 @@ $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb flow/ofe_top/pdn.tcl))
 $(eval $(call top_stage,place,$(TOP)/pdn.odb flow/ofe_top/place.tcl flow/ofe_top/fences.tcl flow/scan_stitch.tcl))
 $(eval $(call top_stage,cts,$(TOP)/place.odb flow/ofe_top/cts.tcl flow/ofe_top/fences.tcl flow/clock_balance.tcl flow/ofe_part/timing.tcl $(PART)/finish.rpt))
 $(eval $(call top_stage,route,$(TOP)/cts.odb flow/ofe_top/route.tcl flow/ofe_top/strips.tcl flow/ofe_top/derates.tcl flow/ofe_top/fences.tcl flow/ofe_part/timing.tcl))
-$(eval $(call top_stage,eco,$(TOP)/route.odb flow/ofe_top/eco.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl flow/clock_balance.tcl $(PART)/finish.rpt))
-$(eval $(call top_stage,reroute,$(TOP)/eco.odb flow/ofe_top/reroute.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl))
+$(eval $(call top_stage,eco,$(TOP)/route.odb flow/ofe_top/eco.tcl flow/ofe_top/routing_checks.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl flow/clock_balance.tcl $(PART)/finish.rpt))
+$(eval $(call top_stage,reroute,$(TOP)/eco.odb flow/ofe_top/reroute.tcl flow/ofe_top/routing_checks.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl))
 $(eval $(call top_stage,finish,$(TOP)/reroute.odb flow/ofe_top/finish.tcl flow/ofe_top/grid_trim.tcl flow/ofe_part/timing.tcl flow/stream.py flow/picture.py $(PART)/ofe_part.gds))
 
 .PHONY: top-floorplan top-pdn top-place top-cts top-route top-eco top-reroute top-finish top top-image floorplan-check floorplan-check-part floorplan-check-top

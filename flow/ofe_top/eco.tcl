@@ -7,6 +7,8 @@ source flow/setup.tcl
 source flow/ofe_part/timing.tcl
 source flow/ofe_top/derates.tcl
 source flow/clock_balance.tcl
+set routing_stage eco
+source flow/ofe_top/routing_checks.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -375,14 +377,6 @@ check_placement -verbose
 # Route the nets of the new, moved and resized cells again
 set touched [touched_nets $placed $pins]
 
-# List the nets that a detailed router's report names
-proc violation_nets {drc_report} {
-  set channel [open $drc_report]
-  set names [lmap {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {set name}]
-  close $channel
-  return $names
-}
-
 # Route the nets that the routing stage left in violation again too, when
 # they are few
 # A fresh route can clear a short that the router kept through its last
@@ -431,137 +425,8 @@ if {[dict size $touched] > 0} {
 # input buffer, 19 um) off the port pin: extraction then could not order the
 # net (ODB-0395, RCX-0114) and wrote it without connections, which the timer
 # refused (STA-1670).
-proc wire_reaches_port {net} {
-  set boxes {}
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      lappend boxes {*}[$bpin getBoxes]
-    }
-  }
-  foreach segment [lindex [net_segments $net] 0] {
-    lassign $segment layer x_min y_min x_max y_max
-    foreach box $boxes {
-      if {$layer eq [[$box getTechLayer] getName]
-          && $x_min <= [$box xMax] && $x_max >= [$box xMin]
-          && $y_min <= [$box yMax] && $y_max >= [$box yMin]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-# A trial of this stage on r14's routed database stopped here once with a
-# Tcl error (foreach: wrong # args) that a rerun of the same steps without the
-# eco's edits did not show, so the walk is guarded: a net whose walk fails is
-# named with the error's trace, counted, and routed again like a broken one.
-set port_check_errors 0
-proc checked_reaches_port {net} {
-  global port_check_errors
-  if {[catch {wire_reaches_port $net} reaches]} {
-    puts "eco: the port walk of [$net getName] failed: $::errorInfo"
-    incr port_check_errors
-    return 0
-  }
-  return $reaches
-}
-proc tear_up_broken_ports {block} {
-  set broken {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] > 0 && ![checked_reaches_port $net]} {
-      lappend broken [$net getName]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  return $broken
-}
-proc mend_clock_ports {block drc_report} {
-  if {[catch {tear_up_broken_ports $block} broken]} {
-    puts "eco: the search for clock input nets off their ports failed: $::errorInfo"
-    error "eco: the port search failed"
-  }
-  puts "eco: [llength $broken] clock input nets off their ports: $broken"
-  if {[llength $broken] > 0} {
-    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
-    foreach name $broken {
-      if {![checked_reaches_port [$block findNet $name]]} {
-        error "eco: $name still does not reach its port"
-      }
-    }
-  }
-}
 mend_clock_ports $block $drc_report
 
-# Route the nets torn up, then mend the clock input nets
-# A trial of the clock trim on r18's routed top routed one net again after
-# the mending rounds, and that route left clk off its port (STA-1670 on the
-# extracted parasitics), so every later route is followed by the port check.
-proc route_and_mend {block drc_report {iterations 8}} {
-  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
-  mend_clock_ports $block $drc_report
-}
-
-# Route again each net that the router left in pieces
-# In r14's second eco run the router left 85 clock-tree nets under the
-# trunk rule with their pins in separate pieces of wire (none were so after
-# the routing stage), which sign-off's parasitics check reads as opens. The
-# extracted network of each net is read back here: a net whose pins are not
-# all joined through its resistors has its wire torn up and routed again, in
-# at most two rounds.
-proc split_nets {spef} {
-  set names {}
-  set split {}
-  set channel [open $spef]
-  set net ""
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id name]} {
-      dict set names $id $name
-    } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
-      set pins {}
-      set parent [dict create]
-      set section conn
-    } elseif {$net eq ""} {
-      continue
-    } elseif {$line eq "*CAP" || $line eq "*RES"} {
-      set section [string tolower [string range $line 1 end]]
-    } elseif {$line eq "*END"} {
-      set roots {}
-      foreach pin $pins {
-        while {[dict exists $parent $pin]} {
-          set pin [dict get $parent $pin]
-        }
-        dict set roots $pin 1
-      }
-      if {[dict size $roots] > 1} {
-        lappend split [string map {\\ {}} [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]]
-      }
-      set net ""
-    } elseif {$section eq "conn" && [regexp {^\*[IP] (\S+)} $line -> pin]} {
-      lappend pins $pin
-    } elseif {$section eq "res" && [regexp {^[0-9]+ (\S+) (\S+)} $line -> a b]} {
-      foreach node {a b} {
-        while {[dict exists $parent [set $node]]} {
-          set $node [dict get $parent [set $node]]
-        }
-      }
-      if {$a ne $b} {
-        dict set parent $a $b
-      }
-    }
-  }
-  close $channel
-  return $split
-}
-proc find_net_by_name {block name} {
-  foreach candidate [list $name [string map {\[ \\[ \] \\]} $name]] {
-    set net [$block findNet $candidate]
-    if {$net ne "NULL"} {
-      return $net
-    }
-  }
-  return NULL
-}
 # The database is saved after each route and before its extraction, which
 # drops the router's patches (r14's third eco run saved after extraction and
 # sign-off then found 9,345 minimum-area violations)
@@ -603,48 +468,15 @@ if {[dict size $late_touched] > 0} {
   mend_clock_ports $block $drc_report
   save_and_extract eco
 }
-# In r14's fourth eco run the second round left the same 17 nets in pieces
-# that the first had, so a third round routes the nets still in pieces
-# without their trunk rule, at the layers' default width, and names them.
+
+# Route again each net that the router left in pieces (see the routing
+# checks)
 # The nets in pieces are trunk-rule nets kept from the routing stage, and one
 # reroute from their guides joins them. Tearing up every trunk net before the
 # first route would avoid them, but reroutes the trunks among the finished
 # signal wiring: the partition's repair stage does so, and its trunk nets off
 # the clock layers rose from 17 to 33 in r18.
-set rule_dropped {}
-set split_first -1
-for {set round 1} {$round <= 3} {incr round} {
-  set split [split_nets $slow_spef]
-  puts "eco: [llength $split] nets in pieces after routing: [lrange $split 0 9]"
-  if {$split_first < 0} {
-    set split_first [llength $split]
-  }
-  if {[llength $split] == 0} {
-    break
-  }
-  foreach name $split {
-    # The extracted network names a net without the escapes of its brackets,
-    # which the database keeps: in r15's first eco run the 14 nets still in
-    # pieces after two rounds all had brackets in their names, were not found
-    # and so were never routed again.
-    set net [find_net_by_name $block $name]
-    if {$net eq "NULL"} {
-      error "eco: net $name of the extracted network is not in the database"
-    }
-    if {$round == 3 && [$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      lappend rule_dropped $name
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  if {[llength $rule_dropped] > 0} {
-    puts "eco: trunk rule dropped on [llength $rule_dropped] nets still in pieces: $rule_dropped"
-  }
-  route_and_mend $block $drc_report
-  save_and_extract eco
-}
+lassign [mend_split_nets $block $drc_report $slow_spef] split_first rule_dropped
 
 # Route again the nets that this stage's router left in violation, when few
 # r15's first eco run left 5 violations, all on one net beside line-buffer
@@ -655,34 +487,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # TopMetal1 and TopMetal2 along strip 2's north edge), so each round gives
 # them new guides and the router its full count of iterations, in up to two
 # rounds.
-set drc_rerouted {}
-for {set round 1} {$round <= 2} {incr round} {
-  set eco_violations [router_violations $drc_report]
-  set violating {}
-  foreach name [violation_nets $drc_report] {
-    set net [find_net_by_name $block $name]
-    if {$net eq "NULL"} {
-      error "eco: net $name of the router's report is not in the database"
-    }
-    if {![$net isSpecial]} {
-      dict set violating [$net getName] $net
-    }
-  }
-  if {[dict size $violating] == 0} {
-    break
-  }
-  if {[dict size $violating] > $reroute_limit} {
-    puts "eco: the router's $eco_violations violations fall on [dict size $violating] nets, over $reroute_limit, so they stand"
-    break
-  }
-  global_route -start_incremental
-  remove_wiring $violating
-  global_route -end_incremental
-  puts "eco: round $round, [dict size $violating] nets of the router's $eco_violations violations routed again: [dict keys $violating]"
-  lappend drc_rerouted {*}[dict keys $violating]
-  route_and_mend $block $drc_report 64
-  save_and_extract eco
-}
+set drc_rerouted [reroute_violating_nets $block $drc_report $reroute_limit 1]
 set drc_rerouted [lsort -unique $drc_rerouted]
 set split_left [llength [split_nets $slow_spef]]
 puts "eco: $split_left nets in pieces left"
