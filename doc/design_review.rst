@@ -194,8 +194,10 @@ at the fixed outline built from an empty build folder (see *haapsalu-ofe specifi
        against the model.
      - Passed in r20 (sign-off's bench check, ``resets``)
 
-One item is open in r20, and it belongs to no finding: the clock-layer
-report, which must show every clock trunk on Metal4 or Metal5 at double
-width, fails on 36 of 876 trunk nets in the partition and 30 of 1,035 at the
-top, where the detailed router wires parts of them on lower layers outside
-its guides.
+One item is open in r20 and r21, and it belongs to no finding: the
+clock-layer report, which must show every clock trunk on Metal4 or Metal5 at
+double width, fails on 36 of 876 trunk nets in the partition and 30 of 1,035
+at the top, where the detailed router wires parts of them on lower layers
+outside its guides, and where the top's two longest have Metal3 guides from
+the incremental global routes of the routing stage's repairs. The cures tried
+are in r21's record.

@@ -654,10 +654,14 @@ fails on a pin over the specification's 0.5 ns.
        off the clock layers)
      - 0.378 ns, 0 of 6,540 pins over
 
-The failing trunks keep to Metal4 and Metal5 in the global router's guides.
-The detailed router wires parts of them on Metal2 and Metal3 outside the
+Most failing trunks keep to Metal4 and Metal5 in the global router's guides,
+and the detailed router wires parts of them on Metal2 and Metal3 outside the
 guides, more so where the partition's repair stage and the top's eco and
-reroute stages route clock nets again. No cure has been found, so the report is open.
+reroute stages route clock nets again. The top's two longest have Metal3
+guides from the incremental global routes of the routing stage's repairs.
+Run r21 built the same layouts with one ``make signoff`` and tried three more
+cures on copies of them (see its record); none is in the flow yet, so the
+report is open.
 
 Partition
 =========
@@ -737,11 +741,9 @@ What was not checked
 
 The following are open, or were not run, at this release:
 
-- The clock-layer report fails at both levels (r20).
-- ``make signoff`` has not run from a clean checkout to its end as one
-  command. Run r20 built both levels from an empty build folder, stopped
-  and resumed at stage boundaries to take in flow commits, and its sign-off
-  runs were started beside its own checks.
+- The clock-layer report fails at both levels (r20; r21, which ran ``make
+  signoff`` as one command from a clean checkout to its end and built the
+  same layouts, fails on it alone).
 - The integrator port check times setup in ``func`` at the slow corner only
   (r20); hold and ``shift`` at the block's ports rest on the block's
   sign-off.

@@ -558,13 +558,19 @@ own tree, which would otherwise arrive ahead of the gated branches and widen the
 spread of the partition's registers in the flat design.
 
 The project's clock-layer report checks the routed trunks on each level's
-final layout. In run r20 it fails on 36 of 876 trunk nets in the partition and
-30 of 1,035 at the top. The global router's guides keep these trunks on Metal4
-and Metal5, but the detailed router wires parts of them on Metal2 and Metal3
-outside its guides, more so where the partition's repair stage and the top's
-eco and reroute stages route clock nets again. No cure has been found, and the
-report is open. The clock slew on the same layouts is at most 0.181 ns in the
-partition and 0.378 ns at the top at the slow corner, against 0.5 ns (r20).
+final layout. In runs r20 and r21 (the same layouts) it fails on 36 of 876
+trunk nets in the partition and 30 of 1,035 at the top. Most of these nets
+have guides on Metal4 and Metal5 but for their pins' via stacks, and the
+detailed router wires parts of them on Metal2 and Metal3 outside its guides,
+next to clusters of clock buffers, and more so where the partition's repair
+stage and the top's eco and reroute stages route clock nets again. The top's
+two longest (``clock_input33136``, 994.1 um off the clock layers, and
+``partition_clock_head_net``, 626.1 um) are another case: the incremental
+global routes of the routing stage's repairs, which route again the nets whose
+cells moved, gave them guides on Metal3. The cures tried in r21 and what they
+gave are in that run's record; none is in the flow, and the report is open.
+The clock slew on the same layouts is at most 0.181 ns in the partition and
+0.378 ns at the top at the slow corner, against 0.5 ns (r20).
 
 Crossings between the domains carry only two kinds of signal. The
 configuration set and its flags sit in a payload register that is held stable
@@ -1000,7 +1006,9 @@ net is made without parasitics. The stage works in this order:
 
 After every route the stage checks that each clock input net still reaches
 its port, and routes a net that does not again, because extraction writes such
-a net without connections.
+a net without connections. These checks, the search for nets in pieces, the
+mending rounds and the rounds that route violating nets again are procedures
+of ``flow/ofe_top/routing_checks.tcl``, which the reroute stage reads too.
 
 In run r20 the stage delayed one hub leaf branch, sized 49 drivers, split 48
 nets, resized 20 clock buffers, delayed two registers' clocks for setup, 69
