@@ -294,13 +294,29 @@ proc add_to_report {stage figures} {
   close $channel
 }
 
-# Save, then extract every corner
-# The database is written before extraction, which drops the router's
-# patches.
+# Save, then extract every corner in a process of its own and read the
+# parasitics
+# Extraction orders every wire again, writes it as ROUTED at the layer's
+# default width and drops the router's patches. The database is written first,
+# and the extraction runs on the saved copy, so that the session keeps the
+# trunks fixed and at double width for any later route. A stage after the
+# trunk step checks the trunks before every save.
 proc save_and_extract {stage} {
-  global out_dir
-  write_db [file join $out_dir $stage.odb]
-  extract_corners $stage
+  global out_dir corners threads
+  if {[info exists ::trunk_record]} {
+    check_trunks [ord::get_db_block] $::trunk_record $stage
+  }
+  set odb [file join $out_dir $stage.odb]
+  write_db $odb
+  set_via_resistance
+  set log [file join $out_dir ${stage}_extract.log]
+  if {[catch {exec env EXTRACT_ODB=$odb EXTRACT_NAME=$stage CORNERS=$corners \
+      openroad -no_init -no_splash -exit -threads $threads flow/extract.tcl > $log 2>@1} message]} {
+    error "$stage: extraction failed ($message), see $log"
+  }
+  foreach corner $corners {
+    read_spef -corner $corner [file join $out_dir ${stage}_$corner.spef]
+  }
 }
 
 # Save and report a routed stage

@@ -5,11 +5,14 @@ set ::clock_tree_built 1
 set design_input $::env(OUT_DIR)/repair.odb
 source flow/setup.tcl
 source flow/ofe_part/timing.tcl
+source flow/trunks.tcl
 
 # Rename clock-tree instances that share a name with a net
 rename_cells_like_nets
 
-# Fill the empty sites and write the final database, the DEF and the netlist
+# Check the trunks, then fill the empty sites and write the final database,
+# the DEF and the netlist
+check_trunks [ord::get_db_block] [file join $out_dir trunks.txt] finish
 fill_and_write
 
 # Stream the layout with the kit's layer map and the cells' and banks' GDS

@@ -5,7 +5,9 @@ set ::clock_tree_built 1
 set design_input $::env(OUT_DIR)/route.odb
 source flow/setup.tcl
 source flow/ofe_part/timing.tcl
+source flow/trunks.tcl
 set block [ord::get_db_block]
+set trunk_record [file join $out_dir trunks.txt]
 
 # At the top, new cells join the fence that they stand in
 proc adopt_new_cells {} {
@@ -152,13 +154,22 @@ detailed_placement
 unlock_cells $locked
 
 # Find each net whose pins the repair changed or moved
+# The trunks keep the routing stage's fixed wiring, so the repair must leave
+# their cells in place.
 set touched [touched_nets $placed $pins]
-# Route the nets that reach the partition's ports again too
+foreach net [trunk_nets $block] {
+  if {[dict exists $touched [$net getName]]} {
+    error "repair: trunk [$net getName] has a cell that the repair changed or moved"
+  }
+}
+
+# Route the signal nets that reach the partition's ports again too
 # The clock port's net kept its routed wiring in a trial and was left open
 # between the port and the input buffer, so every port's net is routed anew.
+# The clock port's net is a trunk, fixed since the trunk step.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial]} {
+  if {$net ne "NULL" && ![$net isSpecial] && ![is_trunk $net]} {
     dict set touched [$net getName] $net
   }
 }
@@ -178,45 +189,29 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 # A full global route gives every net new guides; the untouched nets get their
 # routing stage's guides back, so that the detailed router finds their wiring
 # inside them.
-set kept {}
+set untouched {}
 foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [$net isSpecial]} {
-    continue
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+    lappend untouched $net
   }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  dict set kept [$net getName] [list $net $guides]
 }
+set kept [keep_guides $untouched]
 global_route -congestion_iterations 50
-set restored 0
-dict for {name item} $kept {
-  lassign $item net guides
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
-    set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $new_guide setIsJumper $jumper
-    $new_guide setIsConnectedToTerm $term
-  }
-  incr restored
-}
+put_back_guides $kept
+set restored [dict size $kept]
 puts "repair: guides of $restored untouched nets kept"
 remove_wiring $touched
 
-# Remove every clock net's wiring too, so that the detailed router routes the
-# clock nets afresh with their rule, as in the routing stage
-# With the rule on and the routing stage's clock wiring left in place, the
-# router left 87 clock nets in pieces, with minimum-area misses on Metal4 and
-# Metal5 (sign-off's routing and LVS checks, r12), which its own count of
-# violations and this stage's count of unwired nets did not show (as in r08).
+# Remove the leaf clock nets' wiring too, so that the detailed router routes
+# them afresh, as in the routing stage
+# The trunks keep their fixed wiring. Before the trunk step, with the rule on
+# and the routing stage's clock wiring left in place, the router left 87
+# clock nets in pieces, with minimum-area misses on Metal4 and Metal5
+# (sign-off's routing and LVS checks, r12), which its own count of violations
+# and this stage's count of unwired nets did not show (as in r08).
 set clock_rewired 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr clock_rewired
   }

@@ -2,79 +2,15 @@
 
 set ::env(CORNERS) "slow_1p08V_125C fast_1p32V_m40C"
 set ::clock_tree_built 1
-set design_input $::env(OUT_DIR)/cts.odb
+set design_input $::env(OUT_DIR)/trunks.odb
 source flow/setup.tcl
 source flow/ofe_part/timing.tcl
+source flow/trunks.tcl
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set trunk_record [file join $out_dir trunks.txt]
 
-# Put a diode beside each input pin
-# The partition's abstract carries no gate area, so the top's router cannot
-# see the gates behind these pins. The diode protects them whatever the top's
-# wire to the pin.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set core [$block getCoreArea]
-set inset [expr {4 * $dbu}]
-set diodes 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
-  set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
-  set inst [odb::dbInst_create $block $diode input_diode_$diodes]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect [$bterm getNet]
-  incr diodes
-}
-global_connect
-detailed_placement
-puts "route: $diodes input diodes"
-
-# Put the clock trunks on Metal4 and Metal5 at double width
-# The sinks are the register and bank clock pins.
-source $qual(ndr)
-set sinks {}
-foreach pin [all_registers -clock_pins] {
-  dict set sinks [get_full_name $pin] 1
-}
-set trunks [assign_trunk_rule $sinks]
-puts "route: $trunks clock trunk nets"
-
-# Derate the routing layers
-# Metal2 carries the cells' pin access, so it keeps the most spare tracks.
-# Metal3 keeps fewer and the layers above none, because every wire of an
-# outer bank passes the east mouth of its channel on Metal3 or Metal5, and
-# the wires that cross a bank have only TopMetal1, two tracks to a tile.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
-
-# Route globally
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file [file join $out_dir congestion.rpt] -verbose
-
-# Repair slew and timing with the routed wires
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_setup_and_hold
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-# Repair antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-
-save_global_route
-
-# Route in detail, then repair the antennas that the router left and route
-# again
+# Route in detail around the fixed trunks, then repair the antennas that the
+# router left and route again
 set violations [route_in_detail route 64 3 64]
 puts "route: $violations router violations"
 

@@ -98,15 +98,21 @@ proc report_stage_timing {stage} {
   puts "$stage: [join $lines {, }]"
 }
 
+# Set the kit's via resistances
+proc set_via_resistance {} {
+  global qual
+  dict for {via values} $qual(via_res) {
+    [[ord::get_db_tech] findLayer $via] setResistance [expr {1000.0 * [dict get $values res]}]
+  }
+}
+
 # Extract parasitics and read them at each loaded corner through a SPEF
 # The kit's rules give nominal RC. The slow corner takes the capacitance 12%
 # higher and the fast corner 12% lower, as sign-off does, and adjust_rc
 # scales from the nominal extraction each time.
 proc extract_corners {name} {
   global qual corners out_dir
-  dict for {via values} $qual(via_res) {
-    [[ord::get_db_tech] findLayer $via] setResistance [expr {1000.0 * [dict get $values res]}]
-  }
+  set_via_resistance
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $qual(rcx_rules)
   foreach corner $corners {

@@ -9,7 +9,9 @@ source flow/ofe_top/derates.tcl
 source flow/clock_balance.tcl
 set routing_stage eco
 source flow/ofe_top/routing_checks.tcl
+source flow/trunks.tcl
 set block [ord::get_db_block]
+set trunk_record [file join $out_dir trunks.txt]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the parasitics that the routing stage extracted
@@ -375,7 +377,16 @@ unlock_cells $locked
 check_placement -verbose
 
 # Route the nets of the new, moved and resized cells again
+# The trunks among them, such as the nets around a trimmed or resized clock
+# buffer, lose their fixed wiring and are fixed again after this route.
 set touched [touched_nets $placed $pins]
+set retrunked {}
+dict for {name net} $touched {
+  if {[is_trunk $net]} {
+    lappend retrunked $name
+  }
+}
+puts "eco: [llength $retrunked] trunks changed by the edits: $retrunked"
 
 # Route the nets that the routing stage left in violation again too, when
 # they are few
@@ -391,7 +402,7 @@ if {$route_violations <= $reroute_limit} {
   foreach name [violation_nets $route_report] {
     foreach candidate [list $name [string map {\\ {}} $name]] {
       set net [$block findNet $candidate]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net ne "NULL" && ![$net isSpecial] && ([dict exists $touched [$net getName]] || ![is_trunk $net])} {
         dict set touched [$net getName] $net
         break
       }
@@ -402,6 +413,23 @@ if {$route_violations <= $reroute_limit} {
 }
 remove_wiring $touched
 global_route -end_incremental
+
+# Give the changed trunks guides on the clock layers
+# The incremental global route gives a net that it routes again guides
+# outside the clock layers' range, so the changed trunks get theirs from a
+# full global route, and every other net keeps its guides.
+if {[llength $retrunked] > 0} {
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getName] ni $retrunked} {
+      lappend others $net
+    }
+  }
+  set kept [keep_guides $others]
+  set_routing_layers -clock Metal4-Metal5
+  global_route -congestion_iterations 50
+  put_back_guides $kept
+}
 global_connect
 puts "eco: [dict size $touched] nets to route again"
 set drc_report [file join $out_dir eco_drc.rpt]
@@ -426,6 +454,9 @@ if {[dict size $touched] > 0} {
 # net (ODB-0395, RCX-0114) and wrote it without connections, which the timer
 # refused (STA-1670).
 mend_clock_ports $block $drc_report
+
+# Fix the changed trunks' new wiring
+refix_trunks $block $trunk_record $retrunked eco
 
 # The database is saved after each route and before its extraction, which
 # drops the router's patches (r14's third eco run saved after extraction and
@@ -457,6 +488,11 @@ if {[llength $late_cells] > 0} {
 }
 unlock_cells $late_locked
 set late_touched [add_cell_nets {} $late_cells]
+dict for {name net} $late_touched {
+  if {[is_trunk $net]} {
+    error "eco: the late round changed trunk $name"
+  }
+}
 remove_wiring $late_touched
 global_route -end_incremental
 global_connect

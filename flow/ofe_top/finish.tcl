@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 set design_input $::env(OUT_DIR)/reroute.odb
 source flow/setup.tcl
 source flow/ofe_part/timing.tcl
+source flow/trunks.tcl
 
 # Rename clock-tree instances that share a name with a net
 rename_cells_like_nets
@@ -15,7 +16,9 @@ source flow/ofe_top/grid_trim.tcl
 set block [ord::get_db_block]
 trim_grid_over_partitions $block
 
-# Fill the empty sites and write the final database, the DEF and the netlist
+# Check the trunks, then fill the empty sites and write the final database,
+# the DEF and the netlist
+check_trunks $block [file join $out_dir trunks.txt] finish
 fill_and_write
 
 # Stream the layout with the kit's layer map, the cells' and strips' GDS and

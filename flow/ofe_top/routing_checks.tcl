@@ -67,6 +67,9 @@ proc tear_up_broken_ports {block} {
   set broken {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [llength [$net getBTerms]] > 0 && ![checked_reaches_port $net]} {
+      if {[is_trunk $net]} {
+        error "$::routing_stage: trunk [$net getName] does not reach its port"
+      }
       lappend broken [$net getName]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -151,12 +154,14 @@ proc split_nets {spef} {
   return $split
 }
 
-# Route again each trunk-rule net in pieces, in up to three rounds
-# In r14's fourth eco run the second round left the same 17 nets in pieces
-# that the first had, so a third round routes the nets still in pieces
-# without their trunk rule, at the layers' default width, and names them.
-# Each round is saved and extracted. Returns the count of nets in pieces
-# before the first round and the names of the nets whose rule was dropped.
+# Route again each net in pieces, in up to three rounds
+# In r14's fourth eco run the second round left the same 17 trunk-rule nets
+# in pieces that the first had, so a third round routes the nets still in
+# pieces without their trunk rule, at the layers' default width, and names
+# them. Since the trunk step a trunk keeps its fixed wiring, so a trunk in
+# pieces fails the stage. Each round is saved and extracted. Returns the
+# count of nets in pieces before the first round and the names of the nets
+# whose rule was dropped.
 proc mend_split_nets {block drc_report slow_spef} {
   global routing_stage
   set rule_dropped {}
@@ -179,6 +184,9 @@ proc mend_split_nets {block drc_report slow_spef} {
       if {$net eq "NULL"} {
         error "$routing_stage: net $name of the extracted network is not in the database"
       }
+      if {[is_trunk $net]} {
+        error "$routing_stage: trunk $name is in pieces"
+      }
       if {$round == 3 && [$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
         lappend rule_dropped $name
@@ -198,8 +206,8 @@ proc mend_split_nets {block drc_report slow_spef} {
 
 # Route again the nets that the router's report names, when they are few
 # Each of up to two rounds gives the nets new guides and the router its full
-# count of iterations; more nets than the limit stand. Returns the nets
-# routed again.
+# count of iterations; more nets than the limit stand. The trunks keep their
+# fixed wiring. Returns the nets routed again.
 proc reroute_violating_nets {block drc_report limit save_each_round} {
   global routing_stage
   set rerouted {}
@@ -211,7 +219,7 @@ proc reroute_violating_nets {block drc_report limit save_each_round} {
       if {$net eq "NULL"} {
         error "$routing_stage: net $name of the router's report is not in the database"
       }
-      if {![$net isSpecial]} {
+      if {![$net isSpecial] && ![is_trunk $net]} {
         dict set violating [$net getName] $net
       }
     }

@@ -1,0 +1,271 @@
+# Clock trunk wiring
+
+# Tell a clock trunk, a net that carries the trunk rule
+proc is_trunk {net} {
+  set rule [$net getNonDefaultRule]
+  return [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
+}
+
+# List the clock trunks
+proc trunk_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[is_trunk $net]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Record the guides of some nets, and take them off when asked
+proc keep_guides {nets {take_off 0}} {
+  set kept {}
+  foreach net $nets {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      if {$take_off} {
+        odb::dbGuide_destroy $guide
+      }
+    }
+    dict set kept [$net getName] [list $net $guides]
+  }
+  return $kept
+}
+
+# Give nets their recorded guides back, in place of any they have
+proc put_back_guides {kept} {
+  dict for {name item} $kept {
+    lassign $item net guides
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set new_guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $new_guide setIsJumper $jumper
+      $new_guide setIsConnectedToTerm $term
+    }
+  }
+}
+
+# Route the trunks alone on the clock layers, then fix their wiring
+# Every other net's guides are held back meanwhile, so that the router sees
+# the trunks only and no signal wire makes them detour to the lower layers.
+# The router keeps the layer range of its first call in a session, pin access
+# included, so this must be the session's first call: after the pin access
+# of a global route in the same session it routed on every layer and left 7
+# trunks partly off the clock layers (r22). The other nets are routed in a
+# later session. Antennas on the trunks are repaired here, before their
+# wiring is fixed. The caller sets the signal layers back. Returns the
+# router's violations and the trunk count.
+proc route_trunks {block stage iterations rounds round_iterations} {
+  global out_dir
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![is_trunk $net]} {
+      lappend others $net
+    }
+  }
+  set held [keep_guides $others 1]
+  puts "$stage: guides of [dict size $held] nets held back for the trunk route"
+  set_routing_layers -signal Metal4-Metal5
+  set violations [route_in_detail $stage $iterations $rounds $round_iterations]
+  puts "$stage: $violations router violations on the trunks"
+  set fixed [fix_trunks $block [file join $out_dir trunks.txt]]
+  puts "$stage: wiring of $fixed trunk nets fixed"
+  put_back_guides $held
+  return [list $violations $fixed]
+}
+
+# Decode a net's wiring into a list of steps that the encoder can replay
+# A patch's four offsets are read from the wire's data, since the decoder's
+# getRect has no binding that returns them.
+proc wire_steps {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {1} {
+    set op [$decoder next]
+    switch -- $op {
+      0 { lappend steps [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+      2 { lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      3 { lappend steps [list virtual [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      4 { lappend steps [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      5 { lappend steps [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+      6 { lappend steps [list via [$decoder getJunctionId] [$decoder getVia]] }
+      7 { lappend steps [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+      8 {
+        set index [$decoder getJunctionId]
+        set rect rect
+        for {set offset 0} {$offset < 4} {incr offset} {
+          lappend rect [$wire getData [expr {$index + $offset}]]
+        }
+        lappend steps $rect
+      }
+      9 { lappend steps [list iterm [$decoder getITerm]] }
+      10 { lappend steps [list bterm [$decoder getBTerm]] }
+      11 { lappend steps [list rule [$decoder getRule]] }
+      12 { break }
+      default { error "trunks: wire opcode $op not handled" }
+    }
+  }
+  return $steps
+}
+
+# Write a net's wiring again with every path of the given type
+# The detailed router holds a net fixed when its first path is FIXED, and
+# leaves its wiring as it is in every later session. The rule that follows a
+# path is written with it, so the trunk keeps its double width.
+proc set_wire_type {net type} {
+  set steps [wire_steps [$net getWire]]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [$net getWire]
+  set junctions {}
+  set count [llength $steps]
+  for {set index 0} {$index < $count} {incr index} {
+    set step [lindex $steps $index]
+    set rule ""
+    if {[lindex $steps [expr {$index + 1}] 0] eq "rule"} {
+      set rule [lindex $steps [expr {$index + 1}] 1]
+    }
+    switch -- [lindex $step 0] {
+      path {
+        if {$rule ne ""} {
+          $encoder newPath [lindex $step 1] $type $rule
+        } else {
+          $encoder newPath [lindex $step 1] $type
+        }
+      }
+      junction {
+        set junction [dict get $junctions [lindex $step 1]]
+        if {$rule ne ""} {
+          $encoder newPath $junction $type $rule
+        } else {
+          $encoder newPath $junction $type
+        }
+      }
+      short - virtual {
+        set junction [dict get $junctions [lindex $step 1]]
+        set command [expr {[lindex $step 0] eq "short" ? "newPathShort" : "newPathVirtualWire"}]
+        if {$rule ne ""} {
+          $encoder $command $junction [lindex $step 2] $type $rule
+        } else {
+          $encoder $command $junction [lindex $step 2] $type
+        }
+      }
+      point {
+        dict set junctions [lindex $step 1] [$encoder addPoint [lindex $step 2] [lindex $step 3]]
+      }
+      point_ext {
+        dict set junctions [lindex $step 1] [$encoder addPoint [lindex $step 2] [lindex $step 3] [lindex $step 4]]
+      }
+      via {
+        dict set junctions [lindex $step 1] [$encoder addVia [lindex $step 2]]
+      }
+      tech_via {
+        dict set junctions [lindex $step 1] [$encoder addTechVia [lindex $step 2]]
+      }
+      rect {
+        $encoder addRect {*}[lrange $step 1 4]
+      }
+      iterm {
+        $encoder addITerm [lindex $step 1]
+      }
+      bterm {
+        $encoder addBTerm [lindex $step 1]
+      }
+      rule {
+      }
+    }
+  }
+  $encoder end
+}
+
+# Describe a net's wiring: its wire type, segments, vias and pin count
+proc trunk_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return "unwired"
+  }
+  set types {}
+  foreach step [wire_steps $wire] {
+    if {[lindex $step 0] in {path junction short virtual}} {
+      dict set types [lindex $step end] 1
+    }
+  }
+  lassign [net_segments $net] segments vias
+  set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  return [list [lsort [dict keys $types]] [lsort $segments] $vias $pins]
+}
+
+# Fix every trunk's wiring, and record it for the checks of later stages
+proc fix_trunks {block record_file} {
+  set channel [open $record_file w]
+  set fixed 0
+  foreach net [trunk_nets $block] {
+    if {[$net getWire] eq "NULL"} {
+      close $channel
+      error "trunks: [$net getName] has no wiring to fix"
+    }
+    set before [lindex [trunk_signature $net] 1]
+    set_wire_type $net FIXED
+    set after [trunk_signature $net]
+    if {[lindex $after 1] ne $before || [lindex $after 0] ne "FIXED"} {
+      close $channel
+      error "trunks: [$net getName] changed while its wiring was fixed"
+    }
+    puts $channel [list [$net getName] $after]
+    incr fixed
+  }
+  close $channel
+  return $fixed
+}
+
+# Check that every trunk still has the fixed wiring that the trunk step left
+# A trunk that lost its wiring, its fixed type or its rule fails the stage.
+proc check_trunks {block record_file stage {changed {}}} {
+  set channel [open $record_file]
+  set failures {}
+  set checked 0
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line name signature
+    if {$name in $changed} {
+      continue
+    }
+    set net [$block findNet $name]
+    incr checked
+    if {$net eq "NULL"} {
+      lappend failures "$name is gone"
+      continue
+    }
+    if {![is_trunk $net]} {
+      lappend failures "$name lost its trunk rule"
+      continue
+    }
+    if {[trunk_signature $net] ne $signature} {
+      lappend failures "$name wiring changed"
+    }
+  }
+  close $channel
+  puts "$stage: $checked trunk nets checked against the trunk step, [llength $failures] changed"
+  foreach failure [lrange $failures 0 19] {
+    puts "$stage: trunk $failure"
+  }
+  if {[llength $failures]} {
+    error "$stage: [llength $failures] trunk nets lost the trunk step's wiring"
+  }
+  return $checked
+}
+
+# Fix the trunks that a stage's edits changed, once routed again
+# Every other trunk must have kept its wiring. The record then lists the new
+# wiring of every trunk.
+proc refix_trunks {block record_file changed stage} {
+  check_trunks $block $record_file $stage $changed
+  set fixed [fix_trunks $block $record_file]
+  puts "$stage: [llength $changed] changed trunks fixed again, $fixed trunk nets in the record"
+}
