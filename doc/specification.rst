@@ -1081,6 +1081,18 @@ it checks that ``pix_tready``, ``win_tready``, ``vec_valid``, ``vec_first``,
 data are known while their valid is high. Stream data is driven unknown while
 its valid is low. With ``+skip_reset`` the same run fails in its first cycle.
 
+The scan shift simulation (``make scan-part``, ``make scan-top``) traces the
+chains of a level's final netlist and shifts runs of 0 and 1 longer than any
+chain, then alternating and random bits, through every chain. Each output must
+follow its input by the traced length. At every change of ``scan_en`` the
+simulation also checks the rule of *haapsalu-ofe integration notes*, section
+"Scan", against the shift budget of the level under test (16 ns at the top,
+20 ns in the partition). By default ``scan_en`` rises 6 ns after a rising edge
+of ``clk``. The run fails with ``SCAN_PLUSARGS=+scan_en_delay_ns=17`` at the
+top and with ``+scan_en_delay_ns=21`` in the partition. The partition's run
+also fails with ``+scan_en_delay_ns=0``, a change on the edge, and with
+``+test_mode=0``.
+
 Results
 -------
 

@@ -55,8 +55,8 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $define \
 
 # Shift every chain and check it
 # SCAN_PLUSARGS goes to the bench (+seed=N, +test_mode=0 to show the reset
-# hazard, or +scan_en_lead_ns=N to move the scan_en change to N ns before the
-# next clk edge).
+# hazard, or +scan_en_delay_ns=N to move the scan_en change to N ns after a
+# clk edge).
 echo "scan: running"
 $OUT/obj/scan_shift +chains=$OUT/chains.txt ${SCAN_PLUSARGS:-} | tee $OUT/run.log || status=1
 grep -q '^SCAN SHIFT PASS$' $OUT/run.log || status=1

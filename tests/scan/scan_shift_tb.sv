@@ -4,14 +4,19 @@
 
 module scan_shift_tb;
 
+  // Shift-mode budget of scan_en at the level's port
+  // The top's port budget is 16 ns, and the partition's 20 ns adds the top's
+  // wiring to its pins.
 `ifdef SCAN_TOP
   localparam int CHAINS = 36;
+  localparam string LEVEL = "ofe_top";
+  localparam real SCAN_EN_BUDGET_NS = 16.0;
 `else
   localparam int CHAINS = 8;
+  localparam string LEVEL = "ofe_part";
+  localparam real SCAN_EN_BUDGET_NS = 20.0;
 `endif
   localparam real SHIFT_PERIOD_NS = 40.0;
-  localparam real CORE_PERIOD_NS = 8.417;
-  localparam real SCAN_EN_SETTLE_NS = 4 * CORE_PERIOD_NS;
   localparam int MAX_LENGTH = 4096;
   localparam int MAX_CYCLES = 5 * (MAX_LENGTH + 16);
   localparam int REPORTED_MISSES = 4;
@@ -84,42 +89,43 @@ module scan_shift_tb;
   always #(SHIFT_PERIOD_NS / 2) clk = ~clk;
 
   // Check every change of scan enable
-  // Flag a change of scan_en made with test_mode low, on a rising edge of clk,
-  // or less than four core periods (33.668 ns) ahead of the next rising edge.
-  // The function constraints give paths from scan_en four core periods for
-  // setup and check their hold against the edge before the change.
+  // A change must come with test_mode at 1, after a rising edge of clk and
+  // within the level's shift budget of it, as sign-off times scan_en in shift.
+  // The test_mode check is what lets the flow's function view time paths from
+  // scan_en over four core periods, since scan_en is then static in function.
   realtime last_rise = -1.0;
   logic scan_en_seen = 1'b0;
-  realtime scan_en_change;
-  bit scan_en_pending;
   int scan_en_changes;
   int scan_en_errors;
 
   always @(posedge clk) begin
-    if (scan_en_pending && $realtime - scan_en_change < SCAN_EN_SETTLE_NS) begin
-      $display("scan: ERROR, scan_en changed at %0.3f ns, only %0.3f ns ahead of the clk edge at %0.3f ns, under four core periods (%0.3f ns)",
-               scan_en_change, $realtime - scan_en_change, $realtime, SCAN_EN_SETTLE_NS);
-      scan_en_errors++;
-    end
-    scan_en_pending = 1'b0;
     last_rise = $realtime;
   end
 
   // Skip events that leave the value as it was, such as the one at time 0
+  // A change at the same time as a rising edge can run before or after the
+  // edge's own process, so it reads 0 ns or a whole period after last_rise.
   always @(scan_en) begin
     if (scan_en !== scan_en_seen) begin
+      realtime since_edge;
       scan_en_seen = scan_en;
       scan_en_changes++;
+      since_edge = $realtime - last_rise;
       if (test_mode !== 1'b1) begin
         $display("scan: ERROR, scan_en changed at %0.3f ns with test_mode %b", $realtime, test_mode);
         scan_en_errors++;
       end
-      if ($realtime == last_rise) begin
+      if (last_rise < 0.0) begin
+        $display("scan: ERROR, scan_en changed at %0.3f ns, before the first rising edge of clk", $realtime);
+        scan_en_errors++;
+      end else if (since_edge == 0.0 || since_edge >= SHIFT_PERIOD_NS) begin
         $display("scan: ERROR, scan_en changed at %0.3f ns on a rising edge of clk", $realtime);
         scan_en_errors++;
+      end else if (since_edge > SCAN_EN_BUDGET_NS) begin
+        $display("scan: ERROR, scan_en changed at %0.3f ns, %0.3f ns after the clk edge at %0.3f ns, over the %0s shift budget of %0.1f ns",
+                 $realtime, since_edge, last_rise, LEVEL, SCAN_EN_BUDGET_NS);
+        scan_en_errors++;
       end
-      scan_en_change = $realtime;
-      scan_en_pending = 1'b1;
     end
   end
 
@@ -207,7 +213,7 @@ module scan_shift_tb;
   initial begin
     int reported;
     int test_mode_value;
-    real lead;
+    real scan_en_delay;
     read_chains();
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -224,24 +230,25 @@ module scan_shift_tb;
     $display("scan: %0d chains, longest %0d flops, test_mode %0b, clk at %0.1f ns",
              CHAINS, longest, test_mode, SHIFT_PERIOD_NS);
 
-    // Let a bad input move the scan enable change closer to its clock edge
-    // By default scan_en changes 6 ns after a rising edge, beyond the clock
-    // insertion limit of 5.1 ns and still four core periods ahead of the next.
-    if (!$value$plusargs("scan_en_lead_ns=%f", lead)) begin
-      lead = 34.0;
+    // Let a bad input delay the scan enable change
+    // By default scan_en changes 6 ns after a rising edge of clk, beyond the
+    // clock insertion limit of 5.1 ns, because port budgets count from the
+    // mean clock arrival at the registers.
+    if (!$value$plusargs("scan_en_delay_ns=%f", scan_en_delay)) begin
+      scan_en_delay = 6.0;
     end
-    if (lead <= 0.0 || lead > SHIFT_PERIOD_NS) begin
-      $fatal(1, "scan: +scan_en_lead_ns=%0.3f is outside 0 to %0.1f ns", lead, SHIFT_PERIOD_NS);
+    if (scan_en_delay < 0.0 || scan_en_delay > SHIFT_PERIOD_NS) begin
+      $fatal(1, "scan: +scan_en_delay_ns=%0.3f is outside 0 to %0.1f ns", scan_en_delay, SHIFT_PERIOD_NS);
     end
-    $display("scan: scan_en changes %0.3f ns ahead of a rising edge of clk, %0.3f ns needed",
-             lead, SCAN_EN_SETTLE_NS);
+    $display("scan: scan_en changes %0.3f ns after a rising edge of clk, %0s shift budget %0.1f ns",
+             scan_en_delay, LEVEL, SCAN_EN_BUDGET_NS);
 
     // Raise scan enable after a few capture cycles
     // The enable then reaches every scan multiplexer and clock gate as a live
     // signal, not as a constant that the simulator could fold away.
     repeat (4) @(posedge clk);
     fork
-      #(SHIFT_PERIOD_NS - lead) scan_en = 1'b1;
+      #(scan_en_delay) scan_en = 1'b1;
     join_none
     @(negedge clk);
     $display("scan: shifting %0d cycles: %0d of 0, %0d of 1, %0d alternating, %0d random, %0d flush",
