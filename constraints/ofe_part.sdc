@@ -32,9 +32,12 @@ if {$mode eq "func"} {
     # Scan enable is off in function.
     set_case_analysis 0 [get_ports scan_en]
   } else {
-    # The flow leaves scan enable free, so that shift paths get their hold
-    # repair. Scan enable changes only in shift, whose 40 ns period spans four
-    # core periods, so its setup is checked over four cycles.
+    # The flow times function only and leaves scan enable free there, so that
+    # the shift paths from scan enable get their hold repair. Their setup is
+    # timed over four core periods and their hold at the launch edge, because
+    # scan enable never changes while test_mode is 0, which the scan shift
+    # simulation asserts at every change. Sign-off times these paths in shift,
+    # against the 20 ns port budget below.
     set_multicycle_path -setup 4 -from [get_ports scan_en]
     set_multicycle_path -hold 3 -from [get_ports scan_en]
   }
@@ -57,7 +60,9 @@ set_load 0.020 [all_outputs]
 # Port budgets against the mean clock arrival
 # Every input comes from a register in the top and every output goes to one.
 # The top's wiring takes 4.2 ns of the cycle in and 5.0 ns out, and half of the
-# period in shift.
+# period in shift. Scan enable changes only within the shift budget after a
+# rising edge of clk, so that it reaches every scan multiplexer and clock gate
+# before the next.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 if {$mode eq "func"} {

@@ -34,9 +34,12 @@ if {$mode eq "func"} {
     # Scan enable is off in function.
     set_case_analysis 0 [get_ports scan_en]
   } else {
-    # The flow leaves scan enable free, so that shift paths get their hold
-    # repair. Scan enable changes only in shift, whose 40 ns period spans four
-    # core periods, so its setup is checked over four cycles.
+    # The flow times function only and leaves scan enable free there, so that
+    # the shift paths from scan enable get their hold repair. Their setup is
+    # timed over four core periods and their hold at the launch edge, because
+    # scan enable never changes while test_mode is 0, which the scan shift
+    # simulation asserts at every change. Sign-off times these paths in shift,
+    # against the 16 ns port budget below.
     set_multicycle_path -setup 4 -from [get_ports scan_en]
     set_multicycle_path -hold 3 -from [get_ports scan_en]
     # Scan enable also reaches the ring registers, which ring_clk clocks in
@@ -67,6 +70,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 if {$mode eq "shift"} {
+  # Scan enable changes only within this budget after a rising edge of clk,
+  # so that it reaches every scan multiplexer and clock gate before the next.
   set_input_delay {*}$core -max 16.0 [all_inputs -no_clocks]
   set_input_delay {*}$core -min 0.0 [all_inputs -no_clocks]
   set_output_delay {*}$core -max 16.0 [all_outputs]

@@ -296,15 +296,17 @@ Apply test mode as follows:
 #. Set ``test_mode`` to 1 and hold it static for the whole test. Hold
    ``rst_n`` and ``ring_rst_n`` at 1.
 #. Run ``clk`` at 40 ns. ``ring_clk`` is not used.
-#. Change ``scan_en`` only after a rising edge of ``clk`` and at least four
-   core periods (33.668 ns) before the next one, which is within 6.332 ns of
-   the edge at 40 ns. The flow times the paths from ``scan_en`` over four
-   core cycles, and the scan shift simulation asserts the rule at every
-   change.
+#. Change ``scan_en`` only while ``test_mode`` is 1, and only within 16 ns
+   after a rising edge of ``clk``, never on the edge itself. This is the
+   shift-mode budget of every port, counted from the mean clock arrival at
+   the registers. It leaves ``scan_en`` the rest of the 40 ns period to
+   reach every scan multiplexer and clock gate before the next edge.
 
-The shift-mode port budget in the constraints is 16 ns in and out for every
-port, ``scan_en`` included. For ``scan_en`` the settling rule above is
-tighter, and it is the one that you must meet.
+Sign-off times ``scan_en`` in ``shift`` against this budget, and the scan
+shift simulation asserts the rule at every change of ``scan_en``. Keep
+``scan_en`` at 0 whenever ``test_mode`` is 0. The flow times paths from
+``scan_en`` over four core periods in ``func``, which is valid only because
+``scan_en`` never changes there.
 
 In ``shift`` only ``test_mode`` is held by case analysis. ``scan_en`` is free,
 so shift and capture are both timed on ``clk`` at 40 ns with hold. Capture at

@@ -221,8 +221,8 @@ ready are high.
 The budget is the input or output delay outside the block in mode ``func``,
 counted from the mean clock arrival at the registers. Minimum input and output
 delays are 0 ns. Inputs are driven by ``sg13g2_buf_2`` and outputs drive 20 fF.
-In mode ``shift`` all ports have 16 ns in and out of the 40 ns clock, and
-``scan_en`` must also meet the tighter settling rule given in *haapsalu-ofe
+In mode ``shift`` all ports have 16 ns in and out of the 40 ns clock. The
+rule for changing ``scan_en`` within that budget is given in *haapsalu-ofe
 integration notes*, section "Scan".
 ``ring_in_`` and ``ring_out_`` are timed on ``ring_clk``, the other synchronous
 ports on ``clk``.
