@@ -119,9 +119,14 @@ proc wire_steps {wire} {
 # Write a net's wiring again with every path of the given type
 # The detailed router holds a net fixed when its first path is FIXED, and
 # leaves its wiring as it is in every later session. The rule that follows a
-# path is written with it, so the trunk keeps its double width.
-proc set_wire_type {net type} {
+# path is written with it, so the trunk keeps its double width. The router
+# reads a fixed net's paths at the layer's default width, whatever their
+# rule, and would check other nets' wires against half the trunk. With widen
+# set, each wider segment also gets a patch of its own full size, which the
+# router reads as drawn; it adds no metal.
+proc set_wire_type {net type {widen 0}} {
   set steps [wire_steps [$net getWire]]
+  set segments [lindex [net_segments $net] 0]
   set encoder [odb::dbWireEncoder]
   $encoder begin [$net getWire]
   set junctions {}
@@ -182,6 +187,22 @@ proc set_wire_type {net type} {
       }
     }
   }
+  if {$widen} {
+    set tech [ord::get_db_tech]
+    foreach segment $segments {
+      lassign $segment layer_name x0 y0 x1 y1
+      set layer [$tech findLayer $layer_name]
+      set width [expr {min($x1 - $x0, $y1 - $y0)}]
+      if {$width <= [$layer getWidth]} {
+        continue
+      }
+      set x [expr {$x0 + $width / 2}]
+      set y [expr {$y0 + $width / 2}]
+      $encoder newPath $layer $type
+      $encoder addPoint $x $y
+      $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
+    }
+  }
   $encoder end
 }
 
@@ -211,8 +232,8 @@ proc fix_trunks {block record_file} {
       close $channel
       error "trunks: [$net getName] has no wiring to fix"
     }
-    set before [lindex [trunk_signature $net] 1]
-    set_wire_type $net FIXED
+    lassign [trunk_signature $net] types before
+    set_wire_type $net FIXED [expr {$types ne "FIXED"}]
     set after [trunk_signature $net]
     if {[lindex $after 1] ne $before || [lindex $after 0] ne "FIXED"} {
       close $channel
