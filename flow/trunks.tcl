@@ -17,6 +17,14 @@ proc trunk_nets {block} {
   return $nets
 }
 
+# Read a whole file
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
 # Record the guides of some nets, and take them off when asked
 proc keep_guides {nets {take_off 0}} {
   set kept {}
@@ -72,7 +80,38 @@ proc route_trunks {block stage iterations rounds round_iterations} {
   set held [keep_guides $others 1]
   puts "$stage: guides of [dict size $held] nets held back for the trunk route"
   set_routing_layers -signal Metal4-Metal5
-  set violations [route_in_detail $stage $iterations $rounds $round_iterations]
+  set drc_report [file join $out_dir ${stage}_drc.rpt]
+  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+
+  # Route the trunks in violation again, up to twice
+  # At the top one Metal4 spacing miss between two trunks beside the west
+  # hub stayed through all 64 iterations (r22), and a fixed trunk cannot be
+  # mended by a later route.
+  set violations [router_violations $drc_report]
+  for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read_file $drc_report]] {
+      foreach candidate [list $name [string map {\\ {}} $name] [string map {\[ \\[ \] \\]} $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+          break
+        }
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
+    }
+    puts "$stage: round $round, trunks routed again: $nets"
+    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+    set violations [router_violations $drc_report]
+    puts "$stage: round $round, $violations router violations on the trunks"
+  }
+
+  # Repair the trunks' antennas and route again
+  antenna_rounds $rounds $drc_report $round_iterations
+  check_antennas -report_file [file join $out_dir ${stage}_antennas.rpt]
+  set violations [router_violations $drc_report]
   puts "$stage: $violations router violations on the trunks"
   set fixed [fix_trunks $block [file join $out_dir trunks.txt]]
   puts "$stage: wiring of $fixed trunk nets fixed"

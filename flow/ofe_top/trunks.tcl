@@ -11,8 +11,11 @@ set block [ord::get_db_block]
 
 # Route the trunks alone and fix their wiring
 # Routed with every other net, 28 of the 1,035 trunks left the clock layers
-# beside clusters of clock buffers in r20, besides the two root nets.
-lassign [route_trunks $block trunks 64 3 64] violations fixed
+# beside clusters of clock buffers in r20, besides the two root nets. The
+# trunks alone come to a few violations within ten iterations, so the route
+# stops at 32, where each further iteration took about 15 s without a gain
+# (r22).
+lassign [route_trunks $block trunks 32 2 16] violations fixed
 derate_layers
 
 save_stage trunks
