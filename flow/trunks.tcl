@@ -89,34 +89,86 @@ proc route_trunks {block stage iterations rounds round_iterations} {
   # mended by a later route.
   set violations [router_violations $drc_report]
   for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} [read_file $drc_report]] {
-      foreach candidate [list $name [string map {\\ {}} $name] [string map {\[ \\[ \] \\]} $name]] {
-        set net [$block findNet $candidate]
-        if {$net ne "NULL"} {
-          break
-        }
-      }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend nets [$net getName]
-      }
+    set nets [drc_report_nets $block $drc_report]
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
     }
-    puts "$stage: round $round, trunks routed again: $nets"
+    puts "$stage: round $round, [llength $nets] trunks routed again"
     detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
     set violations [router_violations $drc_report]
     puts "$stage: round $round, $violations router violations on the trunks"
   }
 
+  # Hand the trunks still in violation to the signal route
+  # Two trunks whose pins stand side by side beside the west hub kept a
+  # Metal4 spacing miss through both rounds (r22): their via stacks need the
+  # lower layers. The signal route wires them with every layer open, and its
+  # stage fixes them then.
+  set handed [hand_over_trunks $block $drc_report held]
+
   # Repair the trunks' antennas and route again
   antenna_rounds $rounds $drc_report $round_iterations
+  lappend handed {*}[hand_over_trunks $block $drc_report held]
   check_antennas -report_file [file join $out_dir ${stage}_antennas.rpt]
-  set violations [router_violations $drc_report]
-  puts "$stage: $violations router violations on the trunks"
-  set fixed [fix_trunks $block [file join $out_dir trunks.txt]]
+  set violations [violations_without $drc_report $handed]
+  puts "$stage: $violations router violations on the trunks, [llength $handed] trunks handed to the signal route: $handed"
+  set fixed [fix_trunks $block [file join $out_dir trunks.txt] $handed]
   puts "$stage: wiring of $fixed trunk nets fixed"
   put_back_guides $held
-  return [list $violations $fixed]
+  return [list $violations $fixed [llength $handed]]
+}
+
+# List the wired nets that a router's report names
+proc drc_report_nets {block drc_report} {
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read_file $drc_report]] {
+    foreach candidate [list $name [string map {\\ {}} $name] [string map {\[ \\[ \] \\]} $name]] {
+      set net [$block findNet $candidate]
+      if {$net ne "NULL"} {
+        break
+      }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Count a router report's violations that name none of some nets
+proc violations_without {drc_report names} {
+  set count 0
+  foreach violation [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*} [read_file $drc_report]] {
+    set named 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $violation] {
+      if {[string map {\\ {}} $name] in [lmap handed $names {string map {\\ {}} $handed}]} {
+        set named 1
+      }
+    }
+    if {!$named} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Take the wiring and guides off the trunks that a router's report names
+# The guides join the held ones, so that no later route of the session wires
+# them. Returns their names.
+proc hand_over_trunks {block drc_report held_name} {
+  upvar $held_name held
+  set names {}
+  set nets {}
+  if {[router_violations $drc_report] == 0} {
+    return $names
+  }
+  foreach net [drc_report_nets $block $drc_report] {
+    odb::dbWire_destroy [$net getWire]
+    lappend nets $net
+    lappend names [$net getName]
+  }
+  set held [dict merge $held [keep_guides $nets 1]]
+  return $names
 }
 
 # Decode a net's wiring into a list of steps that the encoder can replay
@@ -263,11 +315,16 @@ proc trunk_signature {net} {
 }
 
 # Fix every trunk's wiring, and record it for the checks of later stages
-proc fix_trunks {block record_file} {
+# Only the trunks handed to the signal route may be unwired; they are left
+# out of the record until their route.
+proc fix_trunks {block record_file {handed {}}} {
   set channel [open $record_file w]
   set fixed 0
   foreach net [trunk_nets $block] {
     if {[$net getWire] eq "NULL"} {
+      if {[$net getName] in $handed} {
+        continue
+      }
       close $channel
       error "trunks: [$net getName] has no wiring to fix"
     }

@@ -14,4 +14,7 @@ set trunk_record [file join $out_dir trunks.txt]
 set violations [route_in_detail route 64 3 64]
 puts "route: $violations router violations"
 
+# Fix the trunks that the trunk stage handed to this route
+refix_trunks $block $trunk_record {} route
+
 save_routed_stage route [list router_violations $violations]

@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 # Route the trunks alone and fix their wiring
 # Routed with every other net, 17 of the 876 trunks left the clock layers
 # beside clusters of clock buffers (r20).
-lassign [route_trunks $block trunks 64 3 64] violations fixed
+lassign [route_trunks $block trunks 64 3 64] violations fixed handed
 set_routing_layers -signal Metal2-$top_layer
 
 save_stage trunks
-add_to_report trunks [list trunk_nets $fixed router_violations $violations]
+add_to_report trunks [list trunk_nets_fixed $fixed trunk_nets_handed_on $handed router_violations $violations]

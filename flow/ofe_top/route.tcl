@@ -21,4 +21,7 @@ derate_layers
 set violations [route_in_detail route 32 2 20]
 puts "route: $violations router violations"
 
+# Fix the trunks that the trunk stage handed to this route
+refix_trunks $block $trunk_record {} route
+
 save_routed_stage route [list router_violations $violations]

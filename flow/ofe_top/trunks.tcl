@@ -15,8 +15,8 @@ set block [ord::get_db_block]
 # trunks alone come to a few violations within ten iterations, so the route
 # stops at 32, where each further iteration took about 15 s without a gain
 # (r22).
-lassign [route_trunks $block trunks 32 2 16] violations fixed
+lassign [route_trunks $block trunks 32 2 16] violations fixed handed
 derate_layers
 
 save_stage trunks
-add_to_report trunks [list trunk_nets $fixed router_violations $violations]
+add_to_report trunks [list trunk_nets_fixed $fixed trunk_nets_handed_on $handed router_violations $violations]
