@@ -386,3 +386,32 @@ proc refix_trunks {block record_file changed stage} {
   set fixed [fix_trunks $block $record_file]
   puts "$stage: [llength $changed] changed trunks fixed again, $fixed trunk nets in the record"
 }
+
+# Route every other net around the fixed trunks
+# With the trunks fixed the router runs its rip-up iterations as incremental
+# ones, and in the partition it kept 65 violations from its fifth iteration
+# on, at two minutes an iteration (r22). The route therefore stops early, and
+# the trunks that its report names lose their wiring and are routed again with
+# the signals, every layer open; the stage fixes them afterwards. Then the
+# antennas are repaired. Returns the router's violations and the trunks routed
+# again.
+proc route_around_trunks {block stage first_iterations iterations rounds round_iterations} {
+  global out_dir
+  set drc_report [file join $out_dir ${stage}_drc.rpt]
+  detailed_route -output_drc $drc_report -droute_end_iter $first_iterations -verbose 1
+  file copy -force $drc_report [file join $out_dir ${stage}_first_drc.rpt]
+  set rerouted {}
+  foreach net [drc_report_nets $block $drc_report] {
+    if {[is_trunk $net]} {
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted [$net getName]
+    }
+  }
+  puts "$stage: [router_violations $drc_report] router violations after $first_iterations iterations, [llength $rerouted] trunks among their nets routed again: $rerouted"
+  if {[router_violations $drc_report] > 0} {
+    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  }
+  antenna_rounds $rounds $drc_report $round_iterations
+  check_antennas -report_file [file join $out_dir ${stage}_antennas.rpt]
+  return [list [router_violations $drc_report] $rerouted]
+}

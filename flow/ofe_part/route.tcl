@@ -9,12 +9,12 @@ source flow/trunks.tcl
 set block [ord::get_db_block]
 set trunk_record [file join $out_dir trunks.txt]
 
-# Route in detail around the fixed trunks, then repair the antennas that the
-# router left and route again
-set violations [route_in_detail route 64 3 64]
+# Route in detail around the fixed trunks
+lassign [route_around_trunks $block route 10 64 3 64] violations rerouted
 puts "route: $violations router violations"
 
-# Fix the trunks that the trunk stage handed to this route
-refix_trunks $block $trunk_record {} route
+# Fix the trunks that the trunk stage handed to this route, and those that
+# it routed again
+refix_trunks $block $trunk_record $rerouted route
 
-save_routed_stage route [list router_violations $violations]
+save_routed_stage route [list router_violations $violations trunks_routed_again [llength $rerouted]]

@@ -18,10 +18,11 @@ set trunk_record [file join $out_dir trunks.txt]
 # router leaves goes to the eco stage, which reroutes the nets named in the
 # router's report.
 derate_layers
-set violations [route_in_detail route 32 2 20]
+lassign [route_around_trunks $block route 10 32 2 20] violations rerouted
 puts "route: $violations router violations"
 
-# Fix the trunks that the trunk stage handed to this route
-refix_trunks $block $trunk_record {} route
+# Fix the trunks that the trunk stage handed to this route, and those that
+# it routed again
+refix_trunks $block $trunk_record $rerouted route
 
-save_routed_stage route [list router_violations $violations]
+save_routed_stage route [list router_violations $violations trunks_routed_again [llength $rerouted]]
