@@ -68,6 +68,7 @@
    "+test=stalls +seed=1",
    "+test=stalls +seed=2",
    "+test=resets",
+   "+test=window_resets",
    "+test=config",
    "+test=malformed",
    "+test=edges"

@@ -596,6 +596,20 @@ module ofe_tb;
     end
   endtask
 
+  // Wait until beat b of window index of the running level has been accepted at win_
+  task automatic wait_window_beat(int index, int beat);
+    longint start;
+    start = cycle;
+    while (model.window_wait_first || model.window_level_id != model.level_id ||
+           WINDOW_BEATS * model.window_index + model.window_beat <= WINDOW_BEATS * index + beat) begin
+      @(posedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("beat %0d of window %0d never accepted", beat, index));
+        finish_run();
+      end
+    end
+  endtask
+
   // Check that no level starts for a while
   task automatic expect_no_start(int cycles, string where);
     int levels_before;
@@ -1005,6 +1019,53 @@ module ofe_tb;
     check_status(8'hFF, "at the end");
   endtask
 
+  // Core resets through the delivery of a window to its partition
+  task automatic test_window_resets();
+    ofe_config_t cfg;
+    ofe_texture texture;
+    int vectors_before;
+    int vectors_between;
+    int taken;
+
+    // Reset once in each partition's window, from its first beat at win_ to its last beat still on the
+    // way to the partition, so that the partition's staging is never at its start when the reset comes.
+    int reset_window[6] = '{1, 8, 9, 10, 10, 11};
+    int reset_beat[6] = '{5, 0, 2, 13, 28, 20};
+    int reset_delay[6] = '{0, 0, 1, 0, 3, 2};
+
+    start_run();
+    texture = new(rng, 6.0, 40.0);
+    cfg = make_config(4, 24, 3, -2);
+    commit(cfg);
+    vectors_before = 0;
+
+    // reset the core at each point, with the next level queued behind the stale beats
+    foreach (reset_window[n]) begin
+      run_level(cfg, texture, real'(rng.range(-24, 24)) / 4.0, real'(rng.range(-12, 12)) / 4.0);
+      wait_window_beat(reset_window[n], reset_beat[n]);
+      wait_cycles(reset_delay[n]);
+      taken = (model.window_index == reset_window[n]) ? model.window_beat : WINDOW_BEATS;
+      vectors_between = model.vectors_checked - vectors_before;
+      $display("[%0d] window resets: reset %0d after beat %0d of window %0d, partition %0d sent %0d beats, %0d vectors",
+               cycle, n, taken - 1, reset_window[n], reset_window[n] % 4, WINDOW_BEATS * (reset_window[n] / 4) + taken,
+               vectors_between);
+
+      // require a vector of every partition since the previous reset
+      if (n > 0 && vectors_between < 4)
+        fail($sformatf("only %0d vectors between core resets %0d and %0d", vectors_between, n - 1, n));
+      pulse_core_reset(2);
+      vectors_before = model.vectors_checked;
+    end
+
+    // run a whole level on the resent set
+    run_level(cfg, texture, 2.5, -1.25);
+    wait_idle("level after the window resets", 20000);
+    vectors_between = model.vectors_checked - vectors_before;
+    if (vectors_between != level_tiles(cfg))
+      fail($sformatf("%0d vectors after the last core reset, expected %0d", vectors_between, level_tiles(cfg)));
+    check_status(8'hFF, "after the window resets");
+  endtask
+
   // Register access, set changes between levels and the ring itself
   task automatic test_config();
     ofe_config_t cfg;
@@ -1339,6 +1400,7 @@ module ofe_tb;
       "frames": test_frames();
       "stalls": test_stalls();
       "resets": test_resets();
+      "window_resets": test_window_resets();
       "config": test_config();
       "malformed": test_malformed();
       "edges": test_edges();
