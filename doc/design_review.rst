@@ -9,10 +9,12 @@ review of the level start, configuration and reset rules. The design was
 fixed for each finding, and no requirement was eased.
 
 The tests named below are runs of the testbench (``workload``, ``level_start``,
-``frames``, ``config``, ``resets``), of the project's own scripts, or of the
-flow and the sign-off. Sign-off's bench check runs all nine testbench runs. On
-the frozen RTL (commit f12cd6f) it passes at both levels in runs r19 and
-r20, with a tile interval of 66.46 cycles and a latency of 272 cycles. Each
+``frames``, ``config``, ``resets``, ``window_resets``), of the project's own
+scripts, or of the flow and the sign-off. Sign-off's bench check runs every
+testbench run, nine in runs r19 and r20 and ten since ``window_resets`` was
+added. On the frozen RTL (commit f12cd6f) it passes at both levels, in runs
+r19 and r20 and with the ten runs, with a tile interval of 66.46 cycles and a
+latency of 272 cycles. Each
 status names the run whose record shows the result. Run r20 is the layout
 at the fixed outline built from an empty build folder (see *haapsalu-ofe specification*, sections "Floorplan" and "Flow").
 
@@ -191,8 +193,10 @@ at the fixed outline built from an empty build folder (see *haapsalu-ofe specifi
        beat waits until tile 0 of the level has been sent.
      - ``resets`` run with a core reset in mid-window and the old window's
        rest offered afterwards, then all vectors of the next level checked
-       against the model.
-     - Passed in r20 (sign-off's bench check, ``resets``)
+       against the model. ``window_resets`` repeats this at six points of a
+       window's delivery, once in each partition's window.
+     - Passed in r20 (sign-off's bench check, ``resets``). ``window_resets``
+       passes in sign-off's bench check of both levels.
 
 One item is open in r20 and r21, and it belongs to no finding: the
 clock-layer report, which must show every clock trunk on Metal4 or Metal5 at

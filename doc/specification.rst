@@ -1058,6 +1058,13 @@ search still needs the banks.
      - Each reset alone and both together, in mid-traffic, at the minimum
        length, from a random state and in each cycle of a transfer between the
        clocks, with an access in the first cycle after each release.
+   * - ``window_resets``
+     - Six core resets at the minimum length inside the delivery of a window,
+       once in each partition's window, from its first beat at ``win_`` to its
+       last beat on the way to the partition. The next level is queued behind
+       the stale beats each time. Every vector after each reset is checked,
+       vectors of all four partitions must come between two resets, and a
+       whole level runs after the last one.
    * - ``config``
      - Level start rules, the commit of whole sets, reads of all registers.
    * - ``malformed``
@@ -1097,9 +1104,11 @@ Results
 -------
 
 These results are from the frozen RTL (commit f12cd6f, see `RTL freeze`_)
-with the testbench as it now stands. Sign-off's bench, coverage and mutant
-checks pass at both levels in run r20, and the scan shift and four-state
-checks were run on r20's final netlists.
+with the testbench as it now stands, ``window_resets`` included. The bench,
+coverage and mutant figures come from sign-off's function checks,
+``signoff run signoff/ofe_top.toml --only lock,design,bench,coverage,mutants``
+and the same command on ``signoff/ofe_part.toml``, which pass at both levels.
+The scan shift and four-state checks were run on r20's final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -1108,7 +1117,7 @@ checks were run on r20's final netlists.
    * - check
      - ``ofe_top``
      - ``ofe_part``
-   * - bench, nine runs
+   * - bench, ten runs
      - all pass, tile interval 66.46, latency 272
      - all pass, through the four instances in the top
    * - line and branch coverage
@@ -1131,12 +1140,22 @@ One partition mutant, which removes the reset of the staging lane pointers in
 ``ofe_part_in``, is not caught through the top. After any core reset no window
 beat reaches a partition for more than 60 cycles, because a level must start
 and its tile 0 must be cut, while stale lane pointers run back to the write
-pointer within 7 cycles with no bank reads in the way. The partition's own
-bench (``ofe_part_tb``, runs ``test=start`` and ``test=stalls`` with two seeds)
-drives window beats from the first cycle after a reset and catches it. It
-checks every vector against the reference model and requires a fixed 267
-cycles from a last beat at ``pw_`` to ``pv_valid``. Note that sign-off does not
-count an extra bench at a release, where the partition's figure is 29 of 30.
+pointer within 7 cycles with no bank reads in the way. A reset in mid-window
+leaves the pointers away from their reset value, but they catch up before the
+next beat arrives, so no run through the top can catch the mutant.
+``window_resets`` resets the core while each partition holds part of a
+window, and with the mutant on it passes, as do the other nine runs through
+the top. You can see this by running the bench that the partition's mutant
+check builds (``mutants/bench0`` in the check's output folder) with
+``+signoff_mutant=13``, the number that the check gives this mutant.
+
+The partition's own bench (``ofe_part_tb``, runs ``test=start`` and
+``test=stalls`` with two seeds) drives window beats from the first cycle after
+a reset and catches the mutant in ``test=start``. It checks every vector
+against the reference model and requires a fixed 267 cycles from a last beat
+at ``pw_`` to ``pv_valid``. Note that sign-off does not count an extra bench at
+a release, where the partition's figure is 29 of 30. The partition's function
+check above reports that figure as 96.7% by the design's own bench alone.
 
 RTL freeze
 ----------
