@@ -107,7 +107,20 @@ proc route_trunks {block stage iterations rounds round_iterations} {
   set handed [hand_over_trunks $block $drc_report held]
 
   # Repair the trunks' antennas and route again
+  # The repair keeps a fifth of margin under each ratio, so the rounds of
+  # later stages would give a diode to a trunk that passes the check but not
+  # the margin (five at the top in r22, which the later route could not wire
+  # to the fixed trunk). One repair with that margin therefore runs here
+  # whatever the check finds.
   antenna_rounds $rounds $drc_report $round_iterations
+  set cells [llength [$block getInsts]]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  set diodes [expr {[llength [$block getInsts]] - $cells}]
+  puts "$stage: $diodes diodes for the trunks' antenna margin"
+  if {$diodes > 0} {
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter $round_iterations -verbose 1
+  }
   lappend handed {*}[hand_over_trunks $block $drc_report held]
   check_antennas -report_file [file join $out_dir ${stage}_antennas.rpt]
   set violations [violations_without $drc_report $handed]
