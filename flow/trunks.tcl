@@ -225,12 +225,13 @@ proc wire_steps {wire} {
 # leaves its wiring as it is in every later session. The rule that follows a
 # path is written with it, so the trunk keeps its double width. The router
 # reads a fixed net's paths at the layer's default width, whatever their
-# rule, and would check other nets' wires against half the trunk. With widen
-# set, each wider segment also gets a patch of its own full size, which the
-# router reads as drawn; it adds no metal.
-proc set_wire_type {net type {widen 0}} {
+# rule. A patch of the segment's full size under each wider segment made the
+# router read them as drawn (r22), but the antenna checker then counted the
+# trunks' wire twice and the next stage's antenna repair gave diodes to five
+# fixed trunks at the top, so the trunks rely on the router's routing cost,
+# which keeps the rule's spacing around them, and on sign-off's DRC.
+proc set_wire_type {net type} {
   set steps [wire_steps [$net getWire]]
-  set segments [lindex [net_segments $net] 0]
   set encoder [odb::dbWireEncoder]
   $encoder begin [$net getWire]
   set junctions {}
@@ -291,22 +292,6 @@ proc set_wire_type {net type {widen 0}} {
       }
     }
   }
-  if {$widen} {
-    set tech [ord::get_db_tech]
-    foreach segment $segments {
-      lassign $segment layer_name x0 y0 x1 y1
-      set layer [$tech findLayer $layer_name]
-      set width [expr {min($x1 - $x0, $y1 - $y0)}]
-      if {$width <= [$layer getWidth]} {
-        continue
-      }
-      set x [expr {$x0 + $width / 2}]
-      set y [expr {$y0 + $width / 2}]
-      $encoder newPath $layer $type
-      $encoder addPoint $x $y
-      $encoder addRect [expr {$x0 - $x}] [expr {$y0 - $y}] [expr {$x1 - $x}] [expr {$y1 - $y}]
-    }
-  }
   $encoder end
 }
 
@@ -341,8 +326,8 @@ proc fix_trunks {block record_file {handed {}}} {
       close $channel
       error "trunks: [$net getName] has no wiring to fix"
     }
-    lassign [trunk_signature $net] types before
-    set_wire_type $net FIXED [expr {$types ne "FIXED"}]
+    set before [lindex [trunk_signature $net] 1]
+    set_wire_type $net FIXED
     set after [trunk_signature $net]
     if {[lindex $after 1] ne $before || [lindex $after 0] ne "FIXED"} {
       close $channel
@@ -376,8 +361,13 @@ proc check_trunks {block record_file stage {changed {}}} {
       lappend failures "$name lost its trunk rule"
       continue
     }
-    if {[trunk_signature $net] ne $signature} {
-      lappend failures "$name wiring changed"
+    set now [trunk_signature $net]
+    if {$now ne $signature} {
+      lassign $signature types segments vias pins
+      lassign $now now_types now_segments now_vias now_pins
+      lappend failures [format "%s wiring changed: types %s to %s, %d to %d segments (%d kept), %s to %s vias, %s to %s pins" \
+        $name $types $now_types [llength $segments] [llength $now_segments] \
+        [llength [lmap segment $segments {expr {$segment in $now_segments ? 1 : [continue]}}]] $vias $now_vias $pins $now_pins]
     }
   }
   close $channel
