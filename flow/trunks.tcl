@@ -342,7 +342,7 @@ proc fix_trunks {block record_file {handed {}}} {
 
 # Check that every trunk still has the fixed wiring that the trunk step left
 # A trunk that lost its wiring, its fixed type or its rule fails the stage.
-proc check_trunks {block record_file stage {changed {}}} {
+proc check_trunks {block record_file stage {changed {}} {gone_allowed 0}} {
   set channel [open $record_file]
   set failures {}
   set checked 0
@@ -354,7 +354,11 @@ proc check_trunks {block record_file stage {changed {}}} {
     set net [$block findNet $name]
     incr checked
     if {$net eq "NULL"} {
-      lappend failures "$name is gone"
+      if {$gone_allowed} {
+        puts "$stage: trunk $name was taken out by the edits"
+      } else {
+        lappend failures "$name is gone"
+      }
       continue
     }
     if {![is_trunk $net]} {
@@ -382,10 +386,11 @@ proc check_trunks {block record_file stage {changed {}}} {
 }
 
 # Fix the trunks that a stage's edits changed, once routed again
-# Every other trunk must have kept its wiring. The record then lists the new
-# wiring of every trunk.
+# Every other trunk must have kept its wiring, or have been taken out by the
+# edits, as a trimmed clock buffer's output net is. The record then lists the
+# new wiring of every trunk.
 proc refix_trunks {block record_file changed stage} {
-  check_trunks $block $record_file $stage $changed
+  check_trunks $block $record_file $stage $changed 1
   set fixed [fix_trunks $block $record_file]
   puts "$stage: [llength $changed] changed trunks fixed again, $fixed trunk nets in the record"
 }
