@@ -1,22 +1,5 @@
 # Clock trunk wiring
 
-# Tell a clock trunk, a net that carries the trunk rule
-proc is_trunk {net} {
-  set rule [$net getNonDefaultRule]
-  return [expr {$rule ne "NULL" && [$rule getName] eq "clock_trunk"}]
-}
-
-# List the clock trunks
-proc trunk_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[is_trunk $net]} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 # Read a whole file
 proc read_file {path} {
   set channel [open $path]
@@ -107,14 +90,15 @@ proc route_trunks {block stage iterations rounds round_iterations} {
   set handed [hand_over_trunks $block $drc_report held]
 
   # Repair the trunks' antennas and route again
-  # The repair keeps a fifth of margin under each ratio, so the rounds of
+  # The repair keeps a fifth of margin under each ratio, and the rounds of
   # later stages would give a diode to a trunk that passes the check but not
-  # the margin (five at the top in r22, which the later route could not wire
-  # to the fixed trunk). One repair with that margin therefore runs here
-  # whatever the check finds.
+  # the margin, which no later route can wire to the fixed trunk. One repair
+  # with that margin therefore runs here whatever the check finds.
   antenna_rounds $rounds $drc_report $round_iterations
   set cells [llength [$block getInsts]]
+  set locked [lock_trunk_cells $block]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  unlock_cells $locked
   set diodes [expr {[llength [$block getInsts]] - $cells}]
   puts "$stage: $diodes diodes for the trunks' antenna margin"
   if {$diodes > 0} {
