@@ -286,7 +286,11 @@ proc antenna_rounds {rounds drc_report iterations {message ""}} {
       break
     }
     set locked [lock_trunk_cells [ord::get_db_block]]
+    set trunk_wiring [expr {[info exists ::trunk_record] ? [record_trunk_wiring [ord::get_db_block]] : {}}]
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    if {[info exists ::trunk_record]} {
+      restore_trunk_wiring [ord::get_db_block] $trunk_wiring
+    }
     unlock_cells $locked
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1

@@ -215,9 +215,13 @@ proc wire_steps {wire} {
 # fixed trunks at the top, so the trunks rely on the router's routing cost,
 # which keeps the rule's spacing around them, and on sign-off's DRC.
 proc set_wire_type {net type} {
-  set steps [wire_steps [$net getWire]]
+  encode_steps [$net getWire] [wire_steps [$net getWire]] $type
+}
+
+# Encode a list of decoded steps into a wire, every path of the given type
+proc encode_steps {wire steps type} {
   set encoder [odb::dbWireEncoder]
-  $encoder begin [$net getWire]
+  $encoder begin $wire
   set junctions {}
   set count [llength $steps]
   for {set index 0} {$index < $count} {incr index} {
@@ -406,4 +410,48 @@ proc route_around_trunks {block stage first_iterations iterations rounds round_i
   antenna_rounds $rounds $drc_report $round_iterations
   check_antennas -report_file [file join $out_dir ${stage}_antennas.rpt]
   return [list [router_violations $drc_report] $rerouted]
+}
+
+# Keep the trunks through an antenna repair
+# The repair took the wiring off five fixed gated-clock trunks at the top and
+# two in the partition, which no trunk check had found over the antenna rule
+# (r22), and no later route wires a fixed trunk again. Each trunk's wiring and
+# pins are recorded before the repair and put back after it, and a diode that
+# the repair added to a trunk is taken out again. Returns the record.
+proc record_trunk_wiring {block} {
+  set saved {}
+  foreach net [trunk_nets $block] {
+    if {[$net getWire] ne "NULL"} {
+      set pins [lmap iterm [$net getITerms] {$iterm getId}]
+      dict set saved [$net getName] [list [wire_steps [$net getWire]] $pins]
+    }
+  }
+  return $saved
+}
+proc restore_trunk_wiring {block saved} {
+  set rewired 0
+  set removed 0
+  dict for {name item} $saved {
+    lassign $item steps pins
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getId] ni $pins} {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+          error "trunks: [$inst getName] joined trunk $name during the antenna repair"
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [wire_steps $wire] ne $steps} {
+      if {$wire eq "NULL"} {
+        set wire [odb::dbWire_create $net]
+      }
+      encode_steps $wire $steps FIXED
+      incr rewired
+    }
+  }
+  puts "trunks: wiring of $rewired trunks put back and $removed diodes taken off trunks after the antenna repair"
 }
