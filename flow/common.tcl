@@ -255,25 +255,6 @@ proc trunk_nets {block} {
   return $nets
 }
 
-# Lock the placed cells on the clock trunks
-# The antenna repair legalizes its diodes by moving the cells beside them and
-# takes the wiring off every net of a moved cell. In r22 it so unwired two
-# fixed trunks in the partition and five at the top, whose buffers stood next
-# to new diodes. Returns the cells locked.
-proc lock_trunk_cells {block} {
-  set locked {}
-  foreach net [trunk_nets $block] {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-  }
-  return $locked
-}
-
 # Repair antennas and route again
 # A message with places for the count and the round reports each check.
 proc antenna_rounds {rounds drc_report iterations {message ""}} {
@@ -285,13 +266,11 @@ proc antenna_rounds {rounds drc_report iterations {message ""}} {
     if {$antenna_nets == 0} {
       break
     }
-    set locked [lock_trunk_cells [ord::get_db_block]]
     set trunk_wiring [expr {[info exists ::trunk_record] ? [record_trunk_wiring [ord::get_db_block]] : {}}]
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     if {[info exists ::trunk_record]} {
       restore_trunk_wiring [ord::get_db_block] $trunk_wiring
     }
-    unlock_cells $locked
     global_connect
     detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   }

@@ -96,9 +96,7 @@ proc route_trunks {block stage iterations rounds round_iterations} {
   # with that margin therefore runs here whatever the check finds.
   antenna_rounds $rounds $drc_report $round_iterations
   set cells [llength [$block getInsts]]
-  set locked [lock_trunk_cells $block]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  unlock_cells $locked
   set diodes [expr {[llength [$block getInsts]] - $cells}]
   puts "$stage: $diodes diodes for the trunks' antenna margin"
   if {$diodes > 0} {
@@ -414,8 +412,10 @@ proc route_around_trunks {block stage first_iterations iterations rounds round_i
 
 # Keep the trunks through an antenna repair
 # The repair took the wiring off five fixed gated-clock trunks at the top and
-# two in the partition, which no trunk check had found over the antenna rule
-# (r22), and no later route wires a fixed trunk again. Each trunk's wiring and
+# two in the partition, which no antenna check had found over the rule, also
+# with the trunks' cells locked (r22), and no later route wires a fixed trunk
+# again. With the cells locked, the eco stage's repair then crashed in its
+# diode placement, so they are not locked. Each trunk's wiring and
 # pins are recorded before the repair and put back after it, and a diode that
 # the repair added to a trunk is taken out again. Returns the record.
 proc record_trunk_wiring {block} {
