@@ -266,7 +266,7 @@ proc antenna_rounds {rounds drc_report iterations {message ""}} {
     if {$antenna_nets == 0} {
       break
     }
-    set trunk_wiring [expr {[info exists ::trunk_record] ? [record_trunk_wiring [ord::get_db_block]] : {}}]
+    set trunk_wiring [expr {[info exists ::trunk_record] ? [record_trunk_wiring [ord::get_db_block] $::trunk_record] : {}}]
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
     if {[info exists ::trunk_record]} {
       restore_trunk_wiring [ord::get_db_block] $trunk_wiring

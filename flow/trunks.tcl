@@ -414,14 +414,20 @@ proc route_around_trunks {block stage first_iterations iterations rounds round_i
 # The repair took the wiring off five fixed gated-clock trunks at the top and
 # two in the partition, which no antenna check had found over the rule, also
 # with the trunks' cells locked (r22), and no later route wires a fixed trunk
-# again. With the cells locked, the eco stage's repair then crashed in its
-# diode placement, so they are not locked. Each trunk's wiring and
-# pins are recorded before the repair and put back after it, and a diode that
-# the repair added to a trunk is taken out again. Returns the record.
-proc record_trunk_wiring {block} {
+# again. Each fixed trunk's wiring and pins are recorded before the repair
+# and put back after it, and a diode that the repair added to one is taken
+# out again. A trunk that the stage routes itself, such as one handed on by
+# the trunk stage, is left to the repair and fixed after it: a fixed trunk
+# over the antenna rule crashed the next stage's repair in its diode
+# placement (r22). Returns the record.
+proc record_trunk_wiring {block record_file} {
+  set fixed {}
+  foreach line [split [string trim [read_file $record_file]] \n] {
+    dict set fixed [lindex $line 0] 1
+  }
   set saved {}
   foreach net [trunk_nets $block] {
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL" && [dict exists $fixed [$net getName]]} {
       set pins [lmap iterm [$net getITerms] {$iterm getId}]
       dict set saved [$net getName] [list [wire_steps [$net getWire]] $pins]
     }
