@@ -378,10 +378,7 @@ check_placement -verbose
 
 # Route the nets of the new, moved and resized cells again
 # The trunks among them, such as the nets around a trimmed or resized clock
-# buffer, lose their fixed wiring and are fixed again after this route. They
-# take the incremental global route's guides: with a full global route for
-# them, in which every other net kept its guides, the antenna repair after
-# the route crashed in its diode placement (r22).
+# buffer, lose their fixed wiring and are fixed again after this route.
 set touched [touched_nets $placed $pins]
 set retrunked {}
 dict for {name net} $touched {
@@ -416,6 +413,23 @@ if {$route_violations <= $reroute_limit} {
 }
 remove_wiring $touched
 global_route -end_incremental
+
+# Give the changed trunks guides on the clock layers
+# The incremental global route gives a net that it routes again guides
+# outside the clock layers' range, so the changed trunks get theirs from a
+# full global route, and every other net keeps its guides.
+if {[llength $retrunked] > 0} {
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getName] ni $retrunked} {
+      lappend others $net
+    }
+  }
+  set kept [keep_guides $others]
+  set_routing_layers -clock Metal4-Metal5
+  global_route -congestion_iterations 50
+  put_back_guides $kept
+}
 global_connect
 puts "eco: [dict size $touched] nets to route again"
 set drc_report [file join $out_dir eco_drc.rpt]
