@@ -198,10 +198,110 @@ at the fixed outline built from an empty build folder (see *haapsalu-ofe specifi
      - Passed in r20 (sign-off's bench check, ``resets``). ``window_resets``
        passes in sign-off's bench check of both levels.
 
-One item is open in r20 and r21, and it belongs to no finding: the
-clock-layer report, which must show every clock trunk on Metal4 or Metal5 at
-double width, fails on 36 of 876 trunk nets in the partition and 30 of 1,035
-at the top, where the detailed router wires parts of them on lower layers
-outside its guides, and where the top's two longest have Metal3 guides from
-the incremental global routes of the routing stage's repairs. The cures tried
-are in r21's record.
+Findings C1 to C5 come from reading the detailed router's and the
+extractor's source before the clock trunks were routed in a step of their own
+and their wiring fixed (see *haapsalu-ofe specification*, section "Clock
+trunks"). Each names a way in which fixed trunk wiring could still be lost or
+misread, and each fix is a step of the flow or a check in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 23 7 22 20 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The router's near-violation rip-up clears every net beside a violation
+       marker without asking whether the net is fixed, so a fixed trunk can be
+       torn up in the late iterations, for example in the top's eco and
+       reroute rounds.
+     - high
+     - The router writes no fixed net back to the database, so such a rip-up
+       stays in its memory. Every save after the trunk stage compares each
+       trunk with the trunk stage's record (wire type, segments, vias, pin
+       count) and stops the stage on a difference.
+     - The trunk check at every save of both levels' later stages; the check
+       fails on a trunk written back as ROUTED.
+     - Held in r22's trials: every save of the partition's routing, repair
+       and finishing stages and of the top's routing stage found all trunks
+       as the trunk stage left them, once the antenna repair's loss of trunk
+       wiring (C5) was put right. The check stopped the routing stage on
+       that loss, and on a bad input (r22 record).
+   * - C2
+     - The router reads a fixed net's paths at the layer's default width,
+       ignoring the trunk rule, so it checks other nets' wires against half
+       the trunk's width, and only sign-off's DRC would show a wire too close.
+     - high
+     - The router's routing cost keeps the trunk rule's spacing (0.42 um)
+       around the trunk's centre line whatever its width, and sign-off's DRC
+       judges the result. A patch of full size under each trunk segment was
+       tried and dropped (see the status).
+     - Sign-off's DRC and routing checks on the final layouts.
+     - Open. r22's partition trial fails sign-off's routing check on 21
+       Metal4 spacing misses between fixed trunks and signal wires. With the
+       patches the signal route stalled at 65 violations (r22).
+   * - C3
+     - Extraction orders every wire again and writes it as ROUTED at the
+       layer's default width without patches. After an extraction inside a
+       session, the next route treats the trunks as ordinary nets, or a save
+       writes them so.
+     - high
+     - Each routed stage saves first and extracts in a separate OpenROAD
+       process on the saved database, then reads the parasitics. The trunk
+       check runs before every save.
+     - The top's eco and reroute stages, which save and extract several times
+       in one session.
+     - Used at every save of r22's trials. The top's eco and reroute stages have not ended with it yet
+       (r22).
+   * - C4
+     - The flow's own rerouting tears trunks up: the partition's repair stage
+       removed every clock wire and every port net, the eco stage rerouted
+       every net that the router named, the third mending round dropped the
+       trunk rule, and the clock-port mending destroyed wires.
+     - high
+     - The repair stage keeps the trunks and stops on a changed trunk cell.
+       The violating-net rounds pass trunks over. A trunk in pieces or off its
+       clock port stops the stage instead of being torn up. The trunks that
+       the eco stage's own clock edits change lose their wiring, get
+       clock-layer guides from a full global route in which every other net
+       keeps its guides, and are fixed again after the eco route.
+     - The trunk check at every save; the eco stage's count of changed
+       trunks.
+     - Partition: the repair stage kept all 876 trunks (r22). Top: the eco
+       edits changed 16 trunks (r22); the first eco runs crashed in the antenna repair before those
+       trunks were fixed again, and the run with the fix had not ended
+       (r22).
+   * - C5
+     - An antenna repair after the trunk step adds a diode that no route can
+       wire to a fixed trunk, and a layer jumper changes only the guides.
+     - medium
+     - The trunk stage checks and repairs the trunks' antennas, and repairs
+       once more with the flow's 20% ratio margin, before it fixes them. The
+       trunk check counts each trunk's pins, so a later diode on a trunk stops
+       the stage.
+     - The trunk stage's antenna report and the trunk check at every save.
+     - Partly held. The repair later took the wiring off trunks that no check
+       found over the rule (2 in the partition, 5 at the top), which the
+       antenna rounds now put back (r22). A handed-on trunk whose diode was
+       taken out and which was then fixed over the rule crashed the eco
+       stage's repair; such trunks now keep their diodes (r22).
+
+The other way, in which every stage that edits the clock tree runs before one
+trunk session and one signal session, was not taken. The top's eco stage
+trims branches, delays hub leaves and resizes clock buffers on the routed
+parasitics, for which its limits were set, and moving those edits ahead of
+the trunk route would base them on global-route estimates. A signal session
+that follows a trunk session also routes the trunks again unless they are
+fixed (99 failures in r21), so that way needs the fixed wiring as well. The
+part of it that removes a cause stands: the top locks its clock-tree cells
+through the global-route stage's repairs.
+
+The clock-layer report, which must show every clock trunk on Metal4 or
+Metal5 at double width, failed on 36 of 876 trunk nets in the partition and
+30 of 1,035 at the top in r20 and r21. With the trunk stage it passes on the
+partition's r22 trial layout and on the top's r22 routing stage. That flow
+has not built a release yet, and finding C2 is open in it.

@@ -173,7 +173,7 @@ the top's sinks west of the pin and one in the middle of those east of it.
 A head buffer where the clock comes up the vertical channel drives one buffer
 beside each pair of partition clock pins. The top's tree is balanced to the
 partitions' own clock latency. Trunks run on Metal4 and Metal5 at double
-width.
+width and are routed before every other net.
 
 Your clock tree must allow for the block's insertion delay from the ``clk``
 pin. The project's flat timing measures it over every register and SRAM clock
@@ -646,24 +646,24 @@ fails on a pin over the specification's 0.5 ns.
    :widths: 20 40 40
 
    * - level
-     - clock-layer report (r20)
-     - clock slew, worst at the slow corner (r20)
+     - clock-layer report
+     - clock slew, worst at the slow corner
    * - ``ofe_part``
-     - fails, 36 of 876 trunk nets
-     - 0.181 ns, 0 of 9,431 pins over
+     - fails in r20, 36 of 876 trunk nets; 0 of 876 on r22's trial layout
+     - 0.181 ns (r20); 0.179 ns (r22 trial)
    * - ``ofe_top``
-     - fails, 30 of 1,035 trunk nets (worst ``clock_input33136``, 994.1 um
-       off the clock layers)
-     - 0.378 ns, 0 of 6,540 pins over
+     - fails in r20, 30 of 1,035 trunk nets (worst ``clock_input33136``,
+       994.1 um off the clock layers); 0 of 1,034 after r22's trial routing
+       stage
+     - 0.378 ns (r20)
 
-Most failing trunks keep to Metal4 and Metal5 in the global router's guides,
-and the detailed router wires parts of them on Metal2 and Metal3 outside the
-guides, more so where the partition's repair stage and the top's eco and
-reroute stages route clock nets again. The top's two longest have Metal3
-guides from the incremental global routes of the routing stage's repairs.
-Run r21 built the same layouts with one ``make signoff`` and tried three more
-cures on copies of them (see its record); none is in the flow yet, so the
-report is open.
+The flow now routes the trunks alone on Metal4 and Metal5 and fixes their
+wiring, so that no later router session routes them again (see *haapsalu-ofe
+specification*, section "Clock trunks"). Release 1.0 has r20's layouts, on
+which the report fails. The flow with the trunk step has not yet built a
+release: in r22's trial the partition's layout passes the report but fails
+sign-off's routing check on 21 Metal4 spacing misses between trunks and
+signal wires, because the router reads the fixed trunks at the default width.
 
 Partition
 =========

@@ -558,19 +558,17 @@ own tree, which would otherwise arrive ahead of the gated branches and widen the
 spread of the partition's registers in the flat design.
 
 The project's clock-layer report checks the routed trunks on each level's
-final layout. In runs r20 and r21 (the same layouts) it fails on 36 of 876
-trunk nets in the partition and 30 of 1,035 at the top. Most of these nets
-have guides on Metal4 and Metal5 but for their pins' via stacks, and the
-detailed router wires parts of them on Metal2 and Metal3 outside its guides,
-next to clusters of clock buffers, and more so where the partition's repair
-stage and the top's eco and reroute stages route clock nets again. The top's
-two longest (``clock_input33136``, 994.1 um off the clock layers, and
-``partition_clock_head_net``, 626.1 um) are another case: the incremental
-global routes of the routing stage's repairs, which route again the nets whose
-cells moved, gave them guides on Metal3. The cures tried in r21 and what they
-gave are in that run's record; none is in the flow, and the report is open.
-The clock slew on the same layouts is at most 0.181 ns in the partition and
-0.378 ns at the top at the slow corner, against 0.5 ns (r20).
+final layout. In runs r20 and r21 (the same layouts) it failed on 36 of 876
+trunk nets in the partition and 30 of 1,035 at the top, where the detailed
+router wired parts of them on Metal2 and Metal3 next to clusters of clock
+buffers and routed them again in every later session, and where the top's
+two root nets had Metal3 guides from the incremental global routes of the
+routing stage's repairs. The flow now routes the trunks alone and fixes them
+(see `Clock trunks`_). In r22's trials no trunk of the partition's final
+layout and none of the top's routing stage is off the clock layers. The
+clock slew on r20's layouts is at most 0.181 ns in the partition and 0.378 ns
+at the top at the slow corner, against 0.5 ns, and 0.179 ns on the
+partition's r22 trial layout.
 
 Crossings between the domains carry only two kinds of signal. The
 configuration set and its flags sit in a payload register that is held stable
@@ -926,14 +924,24 @@ new one. A stage reruns when the content of its inputs changes.
    * - clock tree
      - Builds the tree with its trunks on Metal4 and Metal5 at double width,
        buffers the clock gates, and balances the branches and the leaves.
+   * - global route
+     - Gives the trunks the trunk rule and the clock layers, routes globally,
+       repairs slew, load and timing on the global routes, and repairs
+       antennas. At the top the clock tree's cells are locked through these
+       repairs, Metal4 and Metal5 are obstructed over every strip except a
+       band along its pins, TopMetal1 is obstructed over each inner strip, and
+       the fences are taken down.
+   * - trunks
+     - Routes the clock trunks alone, on Metal4 and Metal5 only, repairs their
+       antennas and fixes their wiring (see `Clock trunks`_).
    * - routing
-     - Gives the trunks the trunk rule and the clock layers, routes globally
-       and in detail, and repairs antennas. At the top, Metal4 and Metal5 are
-       obstructed over every strip except a band along its pins, TopMetal1 is
-       obstructed over each inner strip, and the fences are taken down.
+     - Routes every other net in detail around the fixed trunks, repairs
+       antennas, and fixes the trunks that it routed or that the trunk stage
+       handed on.
    * - repair (partition)
      - Repairs slew, load, setup and hold on the extracted parasitics and
-       routes the touched nets and the clock nets again.
+       routes the touched nets and the leaf clock nets again. The trunks keep
+       their wiring.
    * - eco (top)
      - Repairs the routed top on the routing stage's extracted parasitics,
        as described below.
@@ -963,6 +971,69 @@ the TopMetal1 obstruction and blocked that layer over each partition itself,
 which sign-off reported as a difference from the partition's LEF. The top is
 then built with the four partitions as macros. The flat timing script reads both
 levels' netlists and parasitics together.
+
+Clock trunks
+------------
+
+The trunks are routed once, in a stage of their own, and no later stage
+routes them again. Routed together with every other net, the detailed router
+ran 17 of the partition's 876 trunks partly on Metal2 and Metal3 beside
+clusters of clock buffers (r20), and every later router session, such as the
+partition's repair stage or the top's eco stage, routed the trunks again and
+left more of them off the clock layers (36 in the partition and 30 at the top
+in r20). The stages therefore run in this order:
+
+#. The global-route stage routes every net globally and repairs slew, load
+   and timing on the global routes. At the top the clock tree's cells are
+   locked through these repairs, because the incremental global route after
+   a legalization routes each moved net again without the clock layers'
+   range. In r20 the two root nets got Metal3 guides of 994 um and 626 um
+   that way.
+#. The trunk stage holds back every guide but the trunks', limits the
+   detailed router to Metal4 and Metal5 in its first call of a new session,
+   and routes the trunks alone. The router keeps the layer range of its
+   first call for the whole session, pin access included, so this stage
+   cannot share a session with the global route or the signal route. Trunks
+   still in violation are routed again twice, and a trunk that stays in
+   violation loses its wiring and is handed to the signal route (two at the
+   top in r22, whose pins stand side by side beside the west hub). The stage
+   repairs the trunks' antennas, once more with the flow's 20% ratio margin,
+   and writes their wiring as FIXED.
+#. The routing stage routes every other net in a new session. The router
+   reads a FIXED net as fixed and never writes it back. It stops after 10
+   iterations and routes again, with the signals, any trunk that its report
+   names, and the stage fixes those and the handed-on trunks after the
+   route.
+#. Every later stage keeps the trunks. The antenna rounds record the fixed
+   trunks' wiring before each repair and put it back afterwards, because the
+   repair took the wiring off trunks that no antenna check had found over
+   the rule (r22), and a diode that it adds to a fixed trunk is taken out
+   again. A trunk that a stage routes itself takes its diodes before it is
+   fixed, since a fixed trunk over the rule crashed the next repair (r22). The
+   partition's repair stage stops with an error if it changes a trunk's
+   cell. At the top, the eco stage's clock edits (trims, hub delays, resized
+   clock buffers) change a few trunks, 16 in r22. Those lose their wiring,
+   get clock-layer guides from a full global route in which every other net
+   keeps its guides, are routed with the eco's other nets and are fixed
+   again. The mending rounds leave fixed trunks alone,
+   and a trunk in pieces or off its clock port stops the stage.
+
+Extraction orders every wire again and writes it as ROUTED at the layer's
+default width without patches, so each routed stage saves its database first
+and extracts in a separate OpenROAD process on the saved copy. Before every
+save, each trunk is compared with the trunk stage's record (wire type,
+segments, vias and pin count), and a difference stops the stage.
+
+The router reads a fixed trunk at the layer's default width, not at the
+trunk rule's double width, and checks other nets' wires against that. In
+r22's partition trial, sign-off's routing check found 21 Metal4 spacing
+misses between trunks and signal wires. A patch of full size under each trunk
+segment made the router see the width, but its signal route then stalled at
+65 violations, so this item is open (see *haapsalu-ofe design review*,
+finding C2).
+
+Eco stage
+---------
 
 The top has no repair stage of its own, because rerouting every clock net and
 every touched net, as the partition's repair stage does, took as long at the
@@ -999,8 +1070,8 @@ net is made without parasitics. The stage works in this order:
    rounds.
 #. Repeat the slew sizing and splitting once with the stage's own parasitics
    (the late round).
-#. Join the trunk-rule clock nets that the router left in pieces in one
-   mending round.
+#. Join the nets that the router left in pieces in one mending round. A
+   trunk in pieces stops the stage, since the trunks keep their fixed wiring.
 #. Route again the nets that the router left in violation, when they are no
    more than 20 nets.
 
@@ -1019,7 +1090,8 @@ the stage's session. The reroute stage that follows routes such nets again in
 a session of its own, joins the trunk-rule nets that its route leaves in
 pieces (63 in r20) and keeps the database as saved after its last route,
 since extraction drops the router's patches. In r20 it left no violation and
-no net in pieces.
+no net in pieces. Run r20 came before the trunk stage, so its trunks were
+routed again in these stages.
 
 Verification
 ============
