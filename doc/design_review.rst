@@ -242,7 +242,8 @@ misread, and each fix is a step of the flow or a check in it.
        tried and dropped (see the status).
      - Sign-off's DRC and routing checks on the final layouts.
      - Open. r22's partition trial fails sign-off's routing check on 21
-       Metal4 spacing misses between fixed trunks and signal wires. With the
+       Metal4 spacing misses between fixed trunks and signal wires, and
+       DRC on 19 Metal4 and Metal5 spacing misses. With the
        patches the signal route stalled at 65 violations (r22).
    * - C3
      - Extraction orders every wire again and writes it as ROUTED at the

@@ -662,8 +662,9 @@ wiring, so that no later router session routes them again (see *haapsalu-ofe
 specification*, section "Clock trunks"). Release 1.0 has r20's layouts, on
 which the report fails. The flow with the trunk step has not yet built a
 release: in r22's trial the partition's layout passes the report but fails
-sign-off's routing check on 21 Metal4 spacing misses between trunks and
-signal wires, because the router reads the fixed trunks at the default width.
+sign-off's routing check and DRC on Metal4 and Metal5 spacing misses
+between trunks and signal wires (21 and 19), because the router reads the
+fixed trunks at the default width.
 
 Partition
 =========

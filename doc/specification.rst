@@ -1027,7 +1027,8 @@ segments, vias and pin count), and a difference stops the stage.
 The router reads a fixed trunk at the layer's default width, not at the
 trunk rule's double width, and checks other nets' wires against that. In
 r22's partition trial, sign-off's routing check found 21 Metal4 spacing
-misses between trunks and signal wires. A patch of full size under each trunk
+misses between trunks and signal wires, and its DRC 19 on Metal4 and
+Metal5. A patch of full size under each trunk
 segment made the router see the width, but its signal route then stalled at
 65 violations, so this item is open (see *haapsalu-ofe design review*,
 finding C2).

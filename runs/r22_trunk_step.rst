@@ -114,7 +114,8 @@ trunk stage at eight threads):
    * - sign-off (``signoff run signoff/ofe_part.toml --out
        build/signoff_r22_part``, without ``--record``)
      - SIGNOFF PASS
-     - fails on ``routing`` and ``electrical``, below
+     - SIGNOFF FAIL, 27 checks passed, ``routing``, ``drc`` and
+       ``electrical`` failed, below
 
 Sign-off on the trial's layout::
 
@@ -125,8 +126,17 @@ Sign-off on the trial's layout::
     FAIL  electrical   17 of 19 items passed
             fail slew/func/slow_1p08V_125C: 1 pins over; worst u_win_bank.g_bank[1].u_sram.u_ram/A_DIN[27]
                  0.6008 ns (at most 0.5952)
+    FAIL  drc          3 of 7 items passed
+            fail rule/M4.b: 13 of '5.17. M4.b: Min. Metal4 space or notch: 0.21 um.' at (382.75, 284.39) ...
+            fail rule/M4.e: 1 of '5.17. M4.e Min. space of Metal4 lines if, at least one line is wider than
+                 0.195 um and the parallel run is more than 1.0 um is 0.24 um' at (845.09, 1058.82)
+            fail rule/M5.b: 4 of '5.17. M5.b: Min. Metal5 space or notch: 0.21 um.' at (801.83, 911.14) ...
+            fail rule/M5.e: 1 of '5.17. M5.e ...' at (813.55, 899.06)
+    SIGNOFF FAIL ofe_part (not signed off): 27 passed; failed: routing, drc, electrical
 
-The 21 Metal4 spacing misses are finding C2 (see *haapsalu-ofe design
+The 21 Metal4 spacing misses of the routing check and the 19 Metal4 and
+Metal5 spacing misses of the kit's DRC (the first at the same place,
+382.75, 284.39 um) are finding C2 (see *haapsalu-ofe design
 review*): the router reads a fixed trunk at the layer's default width, so it
 put signal wires at the default spacing from half the trunk. The patches
 that would show it the full width stalled the signal route, as above. The
