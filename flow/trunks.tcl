@@ -373,12 +373,16 @@ proc check_trunks {block record_file stage {changed {}} {gone_allowed 0}} {
 
 # Fix the trunks that a stage's edits changed, once routed again
 # Every other trunk must have kept its wiring, or have been taken out by the
-# edits, as a trimmed clock buffer's output net is. The record then lists the
-# new wiring of every trunk.
-proc refix_trunks {block record_file changed stage} {
-  check_trunks $block $record_file $stage $changed 1
-  set fixed [fix_trunks $block $record_file]
-  puts "$stage: [llength $changed] changed trunks fixed again, $fixed trunk nets in the record"
+# edits, as a trimmed clock buffer's output net is. The stage's own record
+# then lists the new wiring of every trunk, and the stage checks its saves
+# against it. Each stage writes a record of its own, so that a stage run
+# again reads the record that its input database was saved with.
+proc refix_trunks {block changed stage} {
+  global out_dir
+  check_trunks $block $::trunk_record $stage $changed 1
+  set ::trunk_record [file join $out_dir ${stage}_trunks.txt]
+  set fixed [fix_trunks $block $::trunk_record]
+  puts "$stage: [llength $changed] changed trunks fixed again, $fixed trunk nets in [file tail $::trunk_record]"
 }
 
 # Route every other net around the fixed trunks

@@ -12,7 +12,7 @@ rename_cells_like_nets
 
 # Check the trunks, then fill the empty sites and write the final database,
 # the DEF and the netlist
-check_trunks [ord::get_db_block] [file join $out_dir trunks.txt] finish
+check_trunks [ord::get_db_block] [file join $out_dir route_trunks.txt] finish
 fill_and_write
 
 # Stream the layout with the kit's layer map and the cells' and banks' GDS

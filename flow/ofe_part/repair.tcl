@@ -7,7 +7,7 @@ source flow/setup.tcl
 source flow/ofe_part/timing.tcl
 source flow/trunks.tcl
 set block [ord::get_db_block]
-set trunk_record [file join $out_dir trunks.txt]
+set trunk_record [file join $out_dir route_trunks.txt]
 
 # At the top, new cells join the fence that they stand in
 proc adopt_new_cells {} {

@@ -11,7 +11,7 @@ set routing_stage eco
 source flow/ofe_top/routing_checks.tcl
 source flow/trunks.tcl
 set block [ord::get_db_block]
-set trunk_record [file join $out_dir trunks.txt]
+set trunk_record [file join $out_dir route_trunks.txt]
 set dbu [$block getDbUnitsPerMicron]
 
 # Read the parasitics that the routing stage extracted
@@ -456,7 +456,7 @@ if {[dict size $touched] > 0} {
 mend_clock_ports $block $drc_report
 
 # Fix the changed trunks' new wiring
-refix_trunks $block $trunk_record $retrunked eco
+refix_trunks $block $retrunked eco
 
 # The database is saved after each route and before its extraction, which
 # drops the router's patches (r14's third eco run saved after extraction and

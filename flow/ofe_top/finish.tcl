@@ -18,7 +18,7 @@ trim_grid_over_partitions $block
 
 # Check the trunks, then fill the empty sites and write the final database,
 # the DEF and the netlist
-check_trunks $block [file join $out_dir trunks.txt] finish
+check_trunks $block [file join $out_dir eco_trunks.txt] finish
 fill_and_write
 
 # Stream the layout with the kit's layer map, the cells' and strips' GDS and

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set routing_stage reroute
 source flow/ofe_top/routing_checks.tcl
 source flow/trunks.tcl
-set trunk_record [file join $out_dir trunks.txt]
+set trunk_record [file join $out_dir eco_trunks.txt]
 
 # Route the nets in violation again, in a session of their own
 # Within the eco stage's session, the two nets that r20's eco run left in

@@ -23,6 +23,6 @@ puts "route: $violations router violations"
 
 # Fix the trunks that the trunk stage handed to this route, and those that
 # it routed again
-refix_trunks $block $trunk_record $rerouted route
+refix_trunks $block $rerouted route
 
 save_routed_stage route [list router_violations $violations trunks_routed_again [llength $rerouted]]
