@@ -83,6 +83,16 @@ Faults found and fixed
        trunks, taken out in 54ebe72 while the cause was not known, is back
        (953d5b8).
 
+   * - A second run of the top's routing stage from the same trunk
+       database stopped on the two handed-on trunks, recorded as fixed.
+     - The first run's routing stage had rewritten the trunk stage's record
+       with the trunks that it fixed.
+     - Each stage that fixes trunks again writes a record of its own
+       (``route_trunks.txt``, ``eco_trunks.txt``), and each later stage
+       checks against its input's record (c76fff6). The
+       trial's trunk record was cut back to the trunk stage's 997 trunks by
+       hand for the last run.
+
 Results
 -------
 
