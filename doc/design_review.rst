@@ -256,8 +256,8 @@ misread, and each fix is a step of the flow or a check in it.
        check runs before every save.
      - The top's eco and reroute stages, which save and extract several times
        in one session.
-     - Used at every save of r22's trials. The top's eco and reroute stages have not ended with it yet
-       (r22).
+     - Used at every save of r22's trials, the top's eco stage included,
+       whose saves found every trunk as recorded (r22).
    * - C4
      - The flow's own rerouting tears trunks up: the partition's repair stage
        removed every clock wire and every port net, the eco stage rerouted
@@ -273,8 +273,8 @@ misread, and each fix is a step of the flow or a check in it.
      - The trunk check at every save; the eco stage's count of changed
        trunks.
      - Partition: the repair stage kept all 876 trunks (r22). Top: the eco
-       edits changed 16 trunks (r22); the first eco runs crashed in the antenna repair before those
-       trunks were fixed again, and the run with the fix had not ended
+       edits changed 17 trunks in the last run, which got clock-layer
+       guides from the full global route, were routed and fixed again
        (r22).
    * - C5
      - An antenna repair after the trunk step adds a diode that no route can

@@ -159,10 +159,16 @@ Top, last trial (on r20's partition views): the trunk stage fixed 997 of the
 router violations at its fourth iteration with 0 trunks off the clock layers
 (1,034 trunks in the report; r20's final layout: 30 of 1,035). In the eco
 stage the edits changed 16 trunks.
-Its eco stage crashed in the antenna repair in the runs above. A run from the
-routing stage with the fixes (2717fed, 953d5b8) started at 18:55 at ten
-threads and had not ended when this record was written, so the top has no
-final layout with the trunk stage.
+Its eco stage crashed in the antenna repair in the runs above. The last run,
+from the routing stage with the fixes (c76fff6) at twelve threads from
+19:21, passed the routing stage with 0 router violations and every trunk
+kept (setup -0.850 ns in its report, on ``pw_credit[0]`` to ``win_tready``'s
+register, against r20's -0.673 ns there). In the eco stage the edits changed
+17 trunks, which got clock-layer guides from the full global route, were
+routed and fixed again; the antenna repair ran twice without a crash and
+without touching a trunk, and the save found all 999 trunks as recorded.
+The run was in the eco stage's late round when this record was written, so
+the top has no final layout with the trunk stage here.
 
 The trunk check was seen to fail on a bad input
 (``r22/trials/trunk_check_bad_input.tcl`` on the partition's trunk stage
@@ -182,14 +188,12 @@ What was not run
 
 - No release build: ``make signoff`` from an empty folder was not run on
   this flow, so the flow at this commit has not built both levels in one
-  command, and neither level has a sign-off verdict on it.
+  command. Only the partition's trial layout went through sign-off.
 - The partition's last trial ran with the trunks' cells locked through the
-  antenna repair (efc314e); the lock was taken out afterwards for the top's
-  crash, and the partition was not run again without it.
-- The top trial used r20's partition, not the trial's. The top has no final layout with the trunk
-  stage: its eco stage crashed in the first runs, and the run with the fix
-  had not ended when this record was written.
+  antenna repair and with every trunk's wiring restored after it (efc314e);
+  the lock and the restore of handed-on trunks were taken out afterwards for
+  the top's crash, and the partition was not run again.
+- The top trial used r20's partition, not the trial's. The top's last run had not reached its
+  final layout when this record was written: no clock-layer report, clock
+  slew, flat timing or sign-off of the top with the trunk stage.
 - Finding C2 is open: the router does not see the fixed trunks' width.
-- The full global route for the eco stage's changed trunks is out of the
-  flow after the crash, so those trunks take guides that may leave the clock
-  layers.
