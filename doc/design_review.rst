@@ -274,8 +274,9 @@ misread, and each fix is a step of the flow or a check in it.
        trunks.
      - Partition: the repair stage kept all 876 trunks (r22). Top: the eco
        edits changed 17 trunks in the last run, which got clock-layer
-       guides from the full global route, were routed and fixed again
-       (r22).
+       guides from the full global route, were routed and fixed again, but
+       the eco's late-round route wrote them back as ROUTED and the check
+       stopped the stage: open (r22).
    * - C5
      - An antenna repair after the trunk step adds a diode that no route can
        wire to a fixed trunk, and a layer jumper changes only the guides.

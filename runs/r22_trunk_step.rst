@@ -167,8 +167,14 @@ register, against r20's -0.673 ns there). In the eco stage the edits changed
 17 trunks, which got clock-layer guides from the full global route, were
 routed and fixed again; the antenna repair ran twice without a crash and
 without touching a trunk, and the save found all 999 trunks as recorded.
-The run was in the eco stage's late round when this record was written, so
-the top has no final layout with the trunk stage here.
+The stage then stopped at its late round's save (20:09): the check found the
+17 trunks fixed again after the eco route written back as ROUTED, with the
+same segments, vias and pins. The router had routed them as ordinary nets
+earlier in the session and keeps its model of a net for the whole session, so
+its late-round route wrote them back. The fix to come is to route the late
+round in a session of its own, or to write those trunks as FIXED again,
+after checking their geometry, before each later save. The top has no final
+layout with the trunk stage.
 
 The trunk check was seen to fail on a bad input
 (``r22/trials/trunk_check_bad_input.tcl`` on the partition's trunk stage
@@ -193,7 +199,7 @@ What was not run
   antenna repair and with every trunk's wiring restored after it (efc314e);
   the lock and the restore of handed-on trunks were taken out afterwards for
   the top's crash, and the partition was not run again.
-- The top trial used r20's partition, not the trial's. The top's last run had not reached its
-  final layout when this record was written: no clock-layer report, clock
-  slew, flat timing or sign-off of the top with the trunk stage.
+- The top trial used r20's partition, not the trial's. The top's last run stopped in the eco
+  stage: no clock-layer report, clock slew, flat timing or sign-off of the
+  top with the trunk stage.
 - Finding C2 is open: the router does not see the fixed trunks' width.
