@@ -272,7 +272,7 @@ proc antenna_rounds {rounds drc_report iterations {message ""}} {
       restore_trunk_wiring [ord::get_db_block] $trunk_wiring
     }
     global_connect
-    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+    route_around_fixed -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   }
 }
 
@@ -290,7 +290,7 @@ proc router_violations {drc_report} {
 proc route_in_detail {stage iterations rounds round_iterations} {
   global out_dir
   set drc_report [file join $out_dir ${stage}_drc.rpt]
-  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  route_around_fixed -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   antenna_rounds $rounds $drc_report $round_iterations
   check_antennas -report_file [file join $out_dir ${stage}_antennas.rpt]
   return [router_violations $drc_report]
@@ -325,6 +325,8 @@ proc add_to_report {stage figures} {
 proc save_and_extract {stage} {
   global out_dir corners threads
   if {[info exists ::trunk_record]} {
+    release_trunks
+    keep_session_fixes [ord::get_db_block]
     check_trunks [ord::get_db_block] $::trunk_record $stage
   }
   set odb [file join $out_dir $stage.odb]

@@ -382,6 +382,7 @@ proc refix_trunks {block changed stage} {
   check_trunks $block $::trunk_record $stage $changed 1
   set ::trunk_record [file join $out_dir ${stage}_trunks.txt]
   set fixed [fix_trunks $block $::trunk_record]
+  lappend ::session_fixed {*}$changed
   puts "$stage: [llength $changed] changed trunks fixed again, $fixed trunk nets in [file tail $::trunk_record]"
 }
 
@@ -396,7 +397,7 @@ proc refix_trunks {block changed stage} {
 proc route_around_trunks {block stage first_iterations iterations rounds round_iterations} {
   global out_dir
   set drc_report [file join $out_dir ${stage}_drc.rpt]
-  detailed_route -output_drc $drc_report -droute_end_iter $first_iterations -verbose 1
+  route_around_fixed -output_drc $drc_report -droute_end_iter $first_iterations -verbose 1
   file copy -force $drc_report [file join $out_dir ${stage}_first_drc.rpt]
   set rerouted {}
   foreach net [drc_report_nets $block $drc_report] {
@@ -405,13 +406,141 @@ proc route_around_trunks {block stage first_iterations iterations rounds round_i
       lappend rerouted [$net getName]
     }
   }
+  release_trunks $rerouted
   puts "$stage: [router_violations $drc_report] router violations after $first_iterations iterations, [llength $rerouted] trunks among their nets routed again: $rerouted"
   if {[router_violations $drc_report] > 0} {
-    detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+    route_around_fixed -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   }
   antenna_rounds $rounds $drc_report $round_iterations
   check_antennas -report_file [file join $out_dir ${stage}_antennas.rpt]
   return [list [router_violations $drc_report] $rerouted]
+}
+
+# Route in detail with the fixed trunks held at their drawn size
+# The router reads a fixed trunk's paths at the layer's default width, so it
+# spaced signal wires from a double-width trunk as from a single-width one,
+# and sign-off found 21 Metal4 spacing misses in the routing check and 19
+# Metal4 and Metal5 spacing misses in the kit's DRC on the partition's trial
+# layout (r22, finding C2). Before a route, each fixed trunk's segments on the
+# clock layers also stand as routing obstructions of their drawn size, grown
+# on every side by the rule's spacing less the layer's, so that the router
+# keeps the trunk rule's spacing from them as it does for a trunk that it
+# routes itself. Both are fixed shapes, which the router does not check
+# against each other. The router reads the block once in a session, so the
+# obstructions are made before the session's first route, from the trunks
+# fixed then, and stay through the session's routes; a save takes them out
+# of the database and the next route puts the same ones back. A trunk whose
+# wiring a stage takes off loses its obstructions.
+proc trunk_obstruction_boxes {block} {
+  set tech [ord::get_db_tech]
+  set rule [$block findNonDefaultRule clock_trunk]
+  if {$rule eq "NULL"} {
+    error "trunks: the block has no clock_trunk rule"
+  }
+  set boxes {}
+  foreach net [trunk_nets $block] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [lindex [wire_steps $wire] 0 end] ne "FIXED"} {
+      continue
+    }
+    set net_boxes {}
+    foreach segment [lindex [net_segments $net] 0] {
+      lassign $segment layer_name x0 y0 x1 y1
+      if {$layer_name ni {Metal4 Metal5}} {
+        continue
+      }
+      set layer [$tech findLayer $layer_name]
+      set extra [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+      if {$extra < 0} {
+        set extra 0
+      }
+      lappend net_boxes [list $layer_name [expr {$x0 - $extra}] [expr {$y0 - $extra}] [expr {$x1 + $extra}] [expr {$y1 + $extra}]]
+    }
+    dict set boxes [$net getName] $net_boxes
+  }
+  return $boxes
+}
+proc hold_trunks_wide {block} {
+  if {![info exists ::trunk_record] || [info exists ::trunk_obstructions]} {
+    return
+  }
+  if {![info exists ::trunk_boxes]} {
+    set ::trunk_boxes [trunk_obstruction_boxes $block]
+  }
+  set tech [ord::get_db_tech]
+  set ::trunk_obstructions {}
+  set count 0
+  dict for {name net_boxes} $::trunk_boxes {
+    set made {}
+    foreach box $net_boxes {
+      lassign $box layer_name x0 y0 x1 y1
+      lappend made [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1]
+    }
+    dict set ::trunk_obstructions $name $made
+    incr count [llength $made]
+  }
+  puts "trunks: $count obstructions of drawn size over [dict size $::trunk_boxes] fixed trunks for the router"
+}
+proc release_trunks {{names {}}} {
+  if {![info exists ::trunk_obstructions]} {
+    return
+  }
+  if {$names eq {}} {
+    dict for {name made} $::trunk_obstructions {
+      foreach obstruction $made {
+        odb::dbObstruction_destroy $obstruction
+      }
+    }
+    unset ::trunk_obstructions
+    return
+  }
+  foreach name $names {
+    if {[dict exists $::trunk_obstructions $name]} {
+      foreach obstruction [dict get $::trunk_obstructions $name] {
+        odb::dbObstruction_destroy $obstruction
+      }
+      dict unset ::trunk_obstructions $name
+    }
+    if {[info exists ::trunk_boxes]} {
+      dict unset ::trunk_boxes $name
+    }
+  }
+}
+proc route_around_fixed {args} {
+  hold_trunks_wide [ord::get_db_block]
+  detailed_route {*}$args
+}
+
+# Mark again as fixed the trunks that this session fixed and its router wrote
+# back unchanged
+# The router keeps its own model of the block through a session and reads the
+# wire type only when it first loads a net, so a trunk that the session routed
+# and then fixed comes back from its next route as ROUTED, with the same
+# segments (the top's eco stage, r22). Such a trunk is fixed again if its
+# segments, vias and pins are those that were fixed; any other change stays
+# for the trunk check to fail on.
+proc keep_session_fixes {block} {
+  if {![info exists ::session_fixed] || ![info exists ::trunk_record]} {
+    return
+  }
+  set recorded {}
+  foreach line [split [string trim [read_file $::trunk_record]] \n] {
+    dict set recorded [lindex $line 0] [lindex $line 1]
+  }
+  set again {}
+  foreach name $::session_fixed {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![dict exists $recorded $name]} {
+      continue
+    }
+    set now [trunk_signature $net]
+    set was [dict get $recorded $name]
+    if {$now ne $was && [lindex $now 0] eq "ROUTED" && [lrange $now 1 end] eq [lrange $was 1 end]} {
+      set_wire_type $net FIXED
+      lappend again $name
+    }
+  }
+  puts "trunks: [llength $again] trunks fixed in this session and written back unchanged by its router, fixed again: $again"
 }
 
 # Keep the trunks through an antenna repair

@@ -437,7 +437,7 @@ if {[dict size $touched] > 0} {
   # The routing stage's router kept two shorts through its last 30
   # iterations in r13, and in r14 its iterations over the crowded spot took
   # about four minutes each without converging, so this route stops sooner.
-  detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+  route_around_fixed -output_drc $drc_report -droute_end_iter 8 -verbose 1
   # Rerouted nets can break the antenna rule again (31 nets in r14's final
   # layout, with no repair after this stage's route), so one round of diodes
   # follows

@@ -85,7 +85,7 @@ proc mend_clock_ports {block drc_report} {
   }
   puts "$::routing_stage: [llength $broken] clock input nets off their ports: $broken"
   if {[llength $broken] > 0} {
-    detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+    route_around_fixed -output_drc $drc_report -droute_end_iter 8 -verbose 1
     foreach name $broken {
       if {![checked_reaches_port [$block findNet $name]]} {
         error "$::routing_stage: $name still does not reach its port"
@@ -99,7 +99,7 @@ proc mend_clock_ports {block drc_report} {
 # the mending rounds, and that route left clk off its port (STA-1670 on the
 # extracted parasitics), so every later route is followed by the port check.
 proc route_and_mend {block drc_report {iterations 8}} {
-  detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  route_around_fixed -output_drc $drc_report -droute_end_iter $iterations -verbose 1
   mend_clock_ports $block $drc_report
 }
 
