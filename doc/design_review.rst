@@ -226,25 +226,29 @@ misread, and each fix is a step of the flow or a check in it.
        count) and stops the stage on a difference.
      - The trunk check at every save of both levels' later stages; the check
        fails on a trunk written back as ROUTED.
-     - Held in r22's trials: every save of the partition's routing, repair
-       and finishing stages and of the top's routing stage found all trunks
-       as the trunk stage left them, once the antenna repair's loss of trunk
-       wiring (C5) was put right. The check stopped the routing stage on
-       that loss, and on a bad input (r22 record).
+     - Held in r22's and r23's runs: every save of the partition's
+       routing, repair and finishing stages and of the top's routing, eco
+       and reroute stages found all trunks as recorded, once the antenna
+       repair's loss of trunk wiring (C5) was put right. The check stopped
+       the routing stage on that loss, the eco stage on trunks written back
+       as ROUTED (r22), and a bad input (r22 record).
    * - C2
      - The router reads a fixed net's paths at the layer's default width,
        ignoring the trunk rule, so it checks other nets' wires against half
        the trunk's width, and only sign-off's DRC would show a wire too close.
      - high
-     - The router's routing cost keeps the trunk rule's spacing (0.42 um)
-       around the trunk's centre line whatever its width, and sign-off's DRC
-       judges the result. A patch of full size under each trunk segment was
-       tried and dropped (see the status).
+     - During every signal route, each fixed trunk's Metal4 and Metal5
+       segments also stand as routing obstructions of their drawn size,
+       grown by the rule's spacing less the layer's, and each save takes
+       them out. A patch of full size under each trunk segment was tried
+       first and dropped: the signal route stalled at 65 violations (r22).
      - Sign-off's DRC and routing checks on the final layouts.
-     - Open. r22's partition trial fails sign-off's routing check on 21
-       Metal4 spacing misses between fixed trunks and signal wires, and
-       DRC on 19 Metal4 and Metal5 spacing misses. With the
-       patches the signal route stalled at 65 violations (r22).
+     - Held on the partition: r22's trial failed sign-off's routing check on
+       21 Metal4 spacing misses between fixed trunks and signal wires, and
+       DRC on 19; with the obstructions, the partition of r23 (the flow's
+       first build from an empty folder, stopped at the top) passes both
+       and LVS. At the top, r23's trial layout (r20's partition) is
+       judged in the r23 record.
    * - C3
      - Extraction orders every wire again and writes it as ROUTED at the
        layer's default width without patches. After an extraction inside a
@@ -272,11 +276,18 @@ misread, and each fix is a step of the flow or a check in it.
        keeps its guides, and are fixed again after the eco route.
      - The trunk check at every save; the eco stage's count of changed
        trunks.
-     - Partition: the repair stage kept all 876 trunks (r22). Top: the eco
-       edits changed 17 trunks in the last run, which got clock-layer
-       guides from the full global route, were routed and fixed again, but
-       the eco's late-round route wrote them back as ROUTED and the check
-       stopped the stage: open (r22).
+     - Partition: the repair stage kept all 876 trunks (r22, r23). Top: the
+       eco edits changed 17 trunks, which got clock-layer guides from the
+       full global route and were routed and fixed again. The eco's
+       late-round route wrote them back as ROUTED with the same segments
+       and the check stopped the stage (r22); each save now fixes such a
+       trunk again, and r23's trial ran to its final layout. But 6 of the 17,
+       routed by the eco's router with every layer open, run 12 to 105 um
+       off the clock layers there, so the item stays open at the top. Routed
+       alone on the clock layers in a session of their own, with the
+       signal wiring held fixed (r23 trial B, dropped), 6 of the 17, four
+       of them among those 6, kept violations beside partition pins and bus
+       wiring and were handed back to the signal route.
    * - C5
      - An antenna repair after the trunk step adds a diode that no route can
        wire to a fixed trunk, and a layer jumper changes only the guides.
@@ -300,10 +311,15 @@ the trunk route would base them on global-route estimates. A signal session
 that follows a trunk session also routes the trunks again unless they are
 fixed (99 failures in r21), so that way needs the fixed wiring as well. The
 part of it that removes a cause stands: the top locks its clock-tree cells
-through the global-route stage's repairs.
+through the global-route stage's repairs. The 6 top trunks that r23's trial
+leaves off the clock layers are all changed by the eco's edits after the
+trunk route, which is the case that this way removes; a trial of it, with
+the eco's clock edits made on the global route's parasitics before the
+trunk stage, has not been run.
 
 The clock-layer report, which must show every clock trunk on Metal4 or
 Metal5 at double width, failed on 36 of 876 trunk nets in the partition and
 30 of 1,035 at the top in r20 and r21. With the trunk stage it passes on the
-partition's r22 trial layout and on the top's r22 routing stage. That flow
-has not built a release yet, and finding C2 is open in it.
+partition's layouts of r22 and r23 (0 of 876), and at the top it fails on 6
+of 1,034 on r23's trial layout, all of them trunks that the eco's edits
+changed (see C4). That flow has not built a release yet.

@@ -650,21 +650,26 @@ fails on a pin over the specification's 0.5 ns.
      - clock slew, worst at the slow corner
    * - ``ofe_part``
      - fails in r20, 36 of 876 trunk nets; 0 of 876 on r22's trial layout
-     - 0.181 ns (r20); 0.179 ns (r22 trial)
+       and on r23's build
+     - 0.181 ns (r20); 0.179 ns (r22 trial, r23 build)
    * - ``ofe_top``
      - fails in r20, 30 of 1,035 trunk nets (worst ``clock_input33136``,
-       994.1 um off the clock layers); 0 of 1,034 after r22's trial routing
-       stage
-     - 0.378 ns (r20)
+       994.1 um off the clock layers); 6 of 1,034 on r23's trial layout
+       (worst ``clknet_leaf_24_u_bus_south.u_window_gate.gated_clk``, 105.2
+       um), all trunks that the eco stage's edits changed
+     - 0.378 ns (r20); 0.385 ns (r23 trial)
 
 The flow now routes the trunks alone on Metal4 and Metal5 and fixes their
 wiring, so that no later router session routes them again (see *haapsalu-ofe
 specification*, section "Clock trunks"). Release 1.0 has r20's layouts, on
 which the report fails. The flow with the trunk step has not yet built a
-release: in r22's trial the partition's layout passes the report but fails
-sign-off's routing check and DRC on Metal4 and Metal5 spacing misses
-between trunks and signal wires (21 and 19), because the router reads the
-fixed trunks at the default width.
+release. The router reads a fixed trunk at the default width, so during
+each signal route the fixed trunks also stand as routing obstructions of
+their drawn size; with them the partition of r23 passes sign-off's routing,
+DRC and LVS checks, where r22's trial had 21 and 19 Metal4 and Metal5
+spacing misses between trunks and signal wires. At the top, the trunks that
+the eco stage's clock edits change are routed again among the signal nets,
+and 6 of them came out partly off the clock layers in r23's trial.
 
 Partition
 =========

@@ -1028,10 +1028,32 @@ The router reads a fixed trunk at the layer's default width, not at the
 trunk rule's double width, and checks other nets' wires against that. In
 r22's partition trial, sign-off's routing check found 21 Metal4 spacing
 misses between trunks and signal wires, and its DRC 19 on Metal4 and
-Metal5. A patch of full size under each trunk
-segment made the router see the width, but its signal route then stalled at
-65 violations, so this item is open (see *haapsalu-ofe design review*,
-finding C2).
+Metal5. A patch of full size under each trunk segment made the router see
+the width, but its signal route then stalled at 65 violations, and the
+antenna checker counted the patched wire twice. So, before a signal route,
+each fixed trunk's segments on Metal4 and Metal5 also stand as routing
+obstructions of their drawn size, grown on every side by the trunk rule's
+spacing less the layer's (0.42 - 0.21 = 0.21 um). The router keeps the
+layer's spacing from an obstruction, so it keeps the rule's spacing from the
+trunk, as it does around a trunk that it routes itself; it reported no
+violation between an obstruction and the trunk under it (r23). The obstructions are made before a
+session's first signal route, from the trunks fixed then. Each save takes
+them out of the database, so that no layout, abstract or GDS carries them,
+and the next route of the session puts the same ones back; the routing stage
+also takes them out after its first route, when it looks for trunks to
+route again, and puts the same ones back before its next route. A trunk
+whose wiring a stage takes off loses its obstructions. On the partition of
+r23 (the flow's first build from an empty folder, stopped at the top), the
+signal route reached 0 violations at its eighth iteration, counted from 0,
+and sign-off's routing, DRC and LVS checks pass.
+
+The router reads a net's wire type only when it first loads the net: in
+r22's top trial the eco stage's 17 changed trunks, routed in its session and
+then fixed, came back from its late round's route as ROUTED with the same
+segments. Before each save, a trunk that the session fixed itself is fixed
+again if its segments, vias and pins are the ones that were fixed; any other
+change stops the stage. In r23's top trial the stage fixed the 17 again at
+each of its three later saves, and no other trunk changed.
 
 Eco stage
 ---------

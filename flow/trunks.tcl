@@ -425,12 +425,14 @@ proc route_around_trunks {block stage first_iterations iterations rounds round_i
 # clock layers also stand as routing obstructions of their drawn size, grown
 # on every side by the rule's spacing less the layer's, so that the router
 # keeps the trunk rule's spacing from them as it does for a trunk that it
-# routes itself. Both are fixed shapes, which the router does not check
-# against each other. The router reads the block once in a session, so the
-# obstructions are made before the session's first route, from the trunks
-# fixed then, and stay through the session's routes; a save takes them out
-# of the database and the next route puts the same ones back. A trunk whose
-# wiring a stage takes off loses its obstructions.
+# routes itself. It reported no violation between an obstruction and the
+# fixed trunk under it (r23). The router keeps what it loaded through a
+# session (see keep_session_fixes), so the obstructions are made before the
+# session's first route, from the trunks fixed then; a save takes them out of
+# the database and the next route puts the same ones back, and so does a call
+# of release_trunks with no names. A trunk whose wiring a stage takes off
+# loses its obstructions. With the obstructions the partition's layout of r23
+# passed sign-off's routing, DRC and LVS checks.
 proc trunk_obstruction_boxes {block} {
   set tech [ord::get_db_tech]
   set rule [$block findNonDefaultRule clock_trunk]

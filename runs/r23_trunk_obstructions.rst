@@ -1,0 +1,94 @@
+r23: fixed trunks held at drawn size, the flow's first build from empty, and top trials
+====================================================================================
+
+Commit 6f86bea made each fixed trunk's Metal4 and Metal5 segments routing
+obstructions of their drawn size, grown by the trunk rule's spacing less the
+layer's, during every signal route (finding C2), and made every save fix
+again a trunk that its own session had fixed and whose router wrote it back
+unchanged as ROUTED (the top eco stage's stop in r22). These runs judged
+both, and none of them is a release build.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what ran
+   * - partition trial
+     - The stages from routing on, by the trial chain at eight threads, on
+       r22's trunk-stage database, at 6f86bea. Stopped in the routing
+       stage's fifth iteration (157 violations, falling as in r20), when the
+       build below started, since that build runs the same stages.
+   * - build
+     - ``make signoff THREADS=9`` in a fresh clone of 6f86bea with an empty
+       build folder, started at 20:40. The partition ran from synthesis to
+       its abstracts by 21:59 (trunk stage 20:48 to 20:54, routing to 21:33,
+       repair to 21:57). The make was stopped at 22:26 in the top's trunk
+       stage, once top trial A had shown the eco stage's changed trunks off
+       the clock layers. The partition's layout was then signed off with
+       ``signoff run signoff/ofe_part.toml -j 3 --out
+       build/signoff_r23_part`` and its clock checks run with ``make
+       part-clocks THREADS=2``.
+   * - top trial A
+     - r20's clock-tree database and r20's partition with r22's trunk-stage
+       database, the routing, eco, reroute and finishing stages by
+       ``r23/trials/top_chain.sh`` (with ``STAGES`` set to those four) at six
+       threads, at 6f86bea; then the clock-layer report, and ``signoff run
+       signoff/ofe_top.toml -j 6 --out build/signoff_r23_top``, in which
+       ``size`` and ``equiv`` cannot run since this clone has no top
+       netlist from synthesis.
+   * - top trial B
+     - The eco stage split in two sessions (``r23/trials/eco_split.patch``):
+       the edits and a route of the changed trunks alone on Metal4 and
+       Metal5, then the signal route in a session of its own. Run on top
+       trial A's routing-stage database; dropped (below).
+   * - partition trial C
+     - The repair stage with a second round of buffers at memory pins on
+       its own extracted route (uncommitted at the time), on the build's
+       routing-stage database, by the trial chain at eight threads; then
+       the finishing stage and sign-off.
+
+Results
+-------
+
+Partition (build): 0 router violations in the routing stage (0 reached at
+its eighth iteration, counted from 0) and the repair stage; all 876 trunks
+kept through both and the finishing stage; clock-layer report 0 of 876
+failing; clock slew at most 0.179 ns (slow corner, 0 of 9,431 pins over 0.5
+ns) in both modes. The finishing stage's report: setup +0.157 ns, hold
++0.039 ns at the fast corner, and 2 slew violations.
+
+Sign-off on it (``r23/part_signoff.txt``): SIGNOFF FAIL, 29 checks passed;
+``routing``, ``drc`` and ``lvs`` pass, where r22's trial failed routing on 21
+and DRC on 19 Metal4 and Metal5 spacing misses between trunks and signal
+wires; ``electrical`` fails on two of bank 1's data pins, A_DIN[31] at
+0.6431 ns and A_DIN[22] at 0.6102 ns against the pins' 0.5952 ns (slow
+corner, both modes). On the routing stage's parasitics the same two pins
+read 0.46 ns, with the same drivers (``sg13g2_buf_2``) and wires of about
+580 um; the repair stage's route raised them, and the repair finds its
+memory-pin violators on the routing stage's parasitics only.
+
+Top trial A (``r23/top_trial_stages.txt``, ``r23/clock_reports.txt``): the
+routing stage reached 0 violations at its sixth iteration, counted from 0 (setup -0.886 ns
+on ``pw_credit`` to ``win_tready``; r22 -0.850 ns); the eco stage's edits
+changed 17 trunks, which were routed on clock-layer guides and fixed, and
+its three later saves each fixed the same 17 again after its router wrote
+them back unchanged; no other trunk changed. The eco stage's report: setup
++0.081 ns, hold +0.005 ns at the fast corner, 36 router violations on two
+nets along strip 2's north edge (as in r20), which the reroute stage
+cleared. On the final layout the clock-layer report fails on 6 of 1,034
+trunks, all among the 17 that the eco changed, 12.0 to 105.2 um off the
+clock layers: the eco's router routed them with every layer open.
+
+Top trial B (``r23/top_trial_eco_split.txt``): with the signal wiring in
+place the trunk-only route first kept about 850 violations between signal
+wires and the eco's new cells, which only a signal route can mend; with the
+signal wiring held as FIXED, 6 of the 17 changed trunks kept violations
+beside partition pins and bus wiring through two rounds, in which 14 signal
+nets beside them lost their wiring, and were handed back to the signal
+route; and two held signal nets came back changed, which stopped the stage.
+So the split gives no trunk more on the clock layers than trial A and was
+dropped.
