@@ -1,5 +1,5 @@
 #!/bin/sh
-# r22 trial, partition: the stages from the routing stage on, without make
+# r22 and r23 trials, partition: the stages from the routing stage on, without make
 set -e
 cd "$(dirname "$0")"
 export LEVEL=ofe_part OUT_DIR=build/ofe_part QUAL_SETUP=build/qual/setup.tcl THREADS=${THREADS:-8}
