@@ -941,7 +941,10 @@ new one. A stage reruns when the content of its inputs changes.
    * - repair (partition)
      - Repairs slew, load, setup and hold on the extracted parasitics and
        routes the touched nets and the leaf clock nets again. The trunks keep
-       their wiring.
+       their wiring. Before it, each SRAM pin over 0.45 ns of slew or over
+       its load limit less a tenth on the routing stage's parasitics gets a
+       buffer at the pin, since the stage's own route raised two bank data
+       pins from 0.46 ns to 0.61 and 0.64 ns, over their 0.595 ns, in r23.
    * - eco (top)
      - Repairs the routed top on the routing stage's extracted parasitics,
        as described below.

@@ -527,3 +527,40 @@ proc trim_late_branches {corner skip limit floor {stage_delay 0.15} {parasitics 
   }
   return $total_removed
 }
+
+# Size up the buffers that drive slow register clock pins
+# Each leaf clock net (no trunk rule) whose slew at the slow corner is over
+# the target gets the next larger buffer. The top's eco stage does so on the
+# routed parasitics (see there for the target); its global-route stage does it
+# first on the global routes, since a resized buffer changes the trunk that
+# feeds it, which the eco must then route again. Returns the resized cells.
+proc size_up_clock_drivers {block corner target label} {
+  set resized {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set slew [net_slew $net $corner]
+    if {$slew <= $target} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set cell [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_buf)_([0-9]+)$} $cell -> function size]} {
+      puts [format "%s: clock net %s at %.3f ns, driven by %s, not sized" $label [$net getName] $slew $cell]
+      continue
+    }
+    foreach larger {4 8 16} {
+      if {$larger > $size} {
+        replace_cell [sta::find_instance [$inst getName]] ${function}_$larger
+        break
+      }
+    }
+    puts [format "%s: clock net %s from %.3f to %.3f ns, %s from %s to %s" $label [$net getName] $slew \
+      [net_slew $net $corner] [$inst getName] $cell [[$inst getMaster] getName]]
+    if {[[$inst getMaster] getName] ne $cell} {
+      dict set resized [$inst getName] $inst
+    }
+  }
+  return $resized
+}

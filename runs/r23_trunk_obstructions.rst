@@ -47,9 +47,22 @@ Runs
        trial A's routing-stage database; dropped (below).
    * - partition trial C
      - The repair stage with a second round of buffers at memory pins on
-       its own extracted route (uncommitted at the time), on the build's
-       routing-stage database, by the trial chain at eight threads; then
-       the finishing stage and sign-off.
+       its own extracted route (``r23/trials/repair_late_round.tcl``, not
+       committed), on the build's routing-stage database, by the trial
+       chain at eight threads. Its first try stopped on the resizer's
+       EST-0104 (parasitics changed by the route since the last estimate);
+       with a placement estimate first, it ran (below).
+   * - partition trial D
+     - The repair stage as committed after r23: the memory-pin buffers
+       before the repair's route, at 0.45 ns instead of the pins' limit;
+       on the build's routing-stage database, then the finishing stage
+       and sign-off's electrical check.
+   * - top trial C
+     - r20's clock-tree database and partition, the stages from the global
+       route on by ``r23/trials/top_chain.sh`` at six threads, with the
+       clock-buffer sizing for register clock pins also run at the start of
+       the global-route stage, on placement parasitics at 0.15 ns, as
+       committed after r23.
 
 Results
 -------
@@ -92,3 +105,11 @@ nets beside them lost their wiring, and were handed back to the signal
 route; and two held signal nets came back changed, which stopped the stage.
 So the split gives no trunk more on the clock layers than trial A and was
 dropped.
+
+Partition trial C: the repair stage found the same two pins and three
+more near the limit on its own route (bank 1 A_DIN[31], [22], [29], bank 3
+A_DIN[44], bank 0 A_DIN[11]), buffered them and routed the 10 nets again
+with 0 violations, but that route left the trunk
+``clknet_3_2_0_u_part_in.beat_clk`` without wiring, which the trunk check
+found at the save and stopped the stage. The cause inside the router was
+not examined; the round was dropped.

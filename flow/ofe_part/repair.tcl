@@ -72,9 +72,17 @@ set pin_buffers 0
 # bank 1's A_DOUT[38] to 66.2 fF against the pin's 64 fF in r18's sign-off.
 # A limit on the design counts with the Liberty limit, the tighter of the two
 # binding, and is lifted once the pins are found.
+# The slew at a memory pin is held to 0.45 ns here, three quarters of the
+# pins' 0.5952 ns: this stage's route raised two of bank 1's data pins from
+# 0.46 ns on the routing stage's parasitics to 0.61 and 0.64 ns, on the same
+# wires and drivers (r23), and sign-off's electrical check failed on them.
+# A second round of pin buffers after this stage's route left a trunk beside
+# the new buffers without wiring (r23 trial), so the margin is taken here.
 set_max_capacitance 0.0576 [current_design]
+set_max_transition 0.45 [current_design]
 set memory_pins [macro_pin_violators]
 set_max_capacitance 1.0 [current_design]
+set_max_transition 1.0 [current_design]
 dict for {name pin} $memory_pins {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y

@@ -167,34 +167,9 @@ puts "eco: [dict size $resized] drivers sized up for slew over $slew_target ns (
 # takes the next larger buffer. Tried on r14's routed database: one net at
 # 0.24 ns (0.289 ns to 0.162 ns).
 set clock_pin_target 0.20
-set clock_resized 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set slew [net_slew $net $slow_corner]
-  if {$slew <= $clock_pin_target} {
-    continue
-  }
-  set inst [[$net getFirstOutput] getInst]
-  set cell [[$inst getMaster] getName]
-  if {![regexp {^(sg13g2_buf)_([0-9]+)$} $cell -> function size]} {
-    puts [format "eco: clock net %s at %.3f ns, driven by %s, not sized" [$net getName] $slew $cell]
-    continue
-  }
-  foreach larger {4 8 16} {
-    if {$larger > $size} {
-      replace_cell [sta::find_instance [$inst getName]] ${function}_$larger
-      break
-    }
-  }
-  puts [format "eco: clock net %s from %.3f to %.3f ns, %s from %s to %s" [$net getName] $slew \
-    [net_slew $net $slow_corner] [$inst getName] $cell [[$inst getMaster] getName]]
-  if {[[$inst getMaster] getName] ne $cell} {
-    dict set resized [$inst getName] $inst
-    incr clock_resized
-  }
-}
+set clock_sized [size_up_clock_drivers $block $slow_corner $clock_pin_target eco]
+set resized [dict merge $resized $clock_sized]
+set clock_resized [dict size $clock_sized]
 puts "eco: $clock_resized clock buffers sized up for register clock pins over $clock_pin_target ns"
 
 # Split the nets that stay over the target at their largest driver

@@ -7,6 +7,7 @@ source flow/setup.tcl
 source flow/ofe_part/timing.tcl
 source flow/ofe_top/fences.tcl
 source flow/ofe_top/strips.tcl
+source flow/clock_balance.tcl
 set block [ord::get_db_block]
 
 # Put the clock trunks on Metal4 and Metal5 at double width
@@ -27,6 +28,25 @@ foreach inst [$block getInsts] {
 }
 set trunks [assign_trunk_rule $sinks]
 puts "route: $trunks clock trunk nets"
+
+# Size up the buffers of slow register clock pins before the trunk route
+# The eco stage sizes up each buffer whose register clock pins reach 0.20 ns
+# at the slow corner on the routed parasitics (see there). In r23's top trial
+# it resized 17 balancing delay buffers from sg13g2_buf_2 to sg13g2_buf_4
+# (their nets at 0.200 to 0.333 ns), which changed the 17 trunks that feed
+# them; the eco routed those again with every layer open, and 6 came out
+# partly off the clock layers. The same step runs here first, on placement
+# parasitics with a lower target, 0.15 ns, for the routed wire that they do
+# not show, and before the global route, so that the trunk stage routes the
+# trunks of the resized buffers and no incremental global route gives those
+# trunks guides off the clock layers.
+estimate_parasitics -placement
+set clock_sized [size_up_clock_drivers $block [lindex $corners 0] 0.15 route]
+if {[dict size $clock_sized] > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "route: [dict size $clock_sized] clock buffers sized up for register clock pins over 0.15 ns on placement parasitics"
 
 # Take the fences down
 # The antenna repair legalizes its diodes itself, without taking them into

@@ -1,0 +1,310 @@
+# r23 partition trial C: the repair stage with a second round of memory-pin
+# buffers after its own route (not committed to the flow; see
+# runs/r23_trunk_obstructions.rst). Run as flow/ofe_part/repair.tcl.
+# Repair on the extracted layout, for the partition and the top
+
+set ::env(CORNERS) "slow_1p08V_125C fast_1p32V_m40C"
+set ::clock_tree_built 1
+set design_input $::env(OUT_DIR)/route.odb
+source flow/setup.tcl
+source flow/ofe_part/timing.tcl
+source flow/trunks.tcl
+set block [ord::get_db_block]
+set trunk_record [file join $out_dir route_trunks.txt]
+
+# At the top, new cells join the fence that they stand in
+proc adopt_new_cells {} {
+  global block level
+  if {$level eq "ofe_top"} {
+    adopt_into_fences $block
+  }
+}
+if {$level eq "ofe_top"} {
+  source flow/ofe_top/fences.tcl
+}
+
+# Read the parasitics that the routing stage extracted
+# The global routes underestimate some long nets, such as the outer banks'
+# read data over the inner banks, so slew, load and timing are repaired once
+# more on the routed wires.
+foreach corner $corners {
+  read_spef -corner $corner [file join $out_dir route_$corner.spef]
+}
+
+# Record each cell's place and size, and each net's pin count
+set placed [record_cells]
+set pins [record_pin_counts]
+
+# Repair slew and load, then setup at the slow corner and hold at both
+# The global router starts only after the repair, since the resizer fails
+# to rebuild the routed nets' trees from its routes (RSZ-0074).
+# At the top, case analysis holds test_mode at 0, so it is lifted for
+# repair_design, as in placement.
+if {$level eq "ofe_top"} {
+  unset_case_analysis [get_ports test_mode]
+}
+repair_design -slew_margin 5 -cap_margin 5
+if {$level eq "ofe_top"} {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Buffer the memory pins that repair_design leaves over their limits
+# An outer bank's read data cross the inner bank on TopMetal1, and some write
+# data reach a bank from across its channel, so repair_design's buffers stand
+# too far from the pin. A buffer at the pin itself drives the read wire from an
+# output, or drives an input over a short wire.
+proc macro_pin_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] && [[[sta::sta_to_db_pin $pin] getInst] isBlock]} {
+        dict set pins $name $pin
+      }
+    }
+  }
+  return $pins
+}
+proc buffer_memory_pins {memory_pins} {
+  global dbu
+  foreach {name pin} $memory_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects $pin]] \
+        -location $location -buffer_name macro_pin_buffer -net_name macro_pin
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location $location -buffer_name macro_pin_buffer -net_name macro_pin
+    }
+  }
+  return [dict size $memory_pins]
+}
+set dbu [$block getDbUnitsPerMicron]
+# Leave a tenth of each pin's load limit spare
+# This stage routes its nets again, which lengthened the read data net of
+# bank 1's A_DOUT[38] to 66.2 fF against the pin's 64 fF in r18's sign-off.
+# A limit on the design counts with the Liberty limit, the tighter of the two
+# binding, and is lifted once the pins are found.
+set_max_capacitance 0.0576 [current_design]
+set memory_pins [macro_pin_violators]
+set_max_capacitance 1.0 [current_design]
+set pin_buffers [buffer_memory_pins $memory_pins]
+puts "repair: $pin_buffers buffers at memory pins"
+repair_setup_and_hold
+
+# Size up the buffers on the nets that the repair made
+# The resizer sees no wire on a net that it creates or splits, since only the
+# routed nets have parasitics (EST-0027), and a fanout buffer that it put on the
+# SAD columns' clock-gate enables reached 1.01 ns once routed. These nets are
+# estimated from placement, and a buffer whose net is over 0.9 ns at the slow
+# corner is sized up until the net is under. A net into a memory pin is held
+# to 0.3 ns. In r18 six of repair_design's wire buffers (sg13g2_buf_1) drove
+# bank 1's A_DIN pins over 520 um, estimated at 0.845 ns and routed at up to
+# 1.136 ns against the pins' 0.595 ns, a third above the estimate.
+estimate_parasitics -placement
+set slow_corner [lindex $corners 0]
+set slew_target 0.9
+set memory_slew_target 0.3
+set sized 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $pins $name] && [dict get $pins $name] == [llength [$net getITerms]]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set target $slew_target
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isBlock]} {
+      set target $memory_slew_target
+    }
+  }
+  set slew [net_slew $net $slow_corner]
+  if {$slew <= $target} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set cell [[$driver getMaster] getName]
+  if {![regexp {^sg13g2_buf_([0-9]+)$} $cell -> size]} {
+    puts [format "repair: %s at %.3f ns, driven by %s, not sized" $name $slew $cell]
+    continue
+  }
+  set new_slew $slew
+  foreach larger {2 4 8 16} {
+    if {$larger > $size} {
+      replace_cell [get_cells [$driver getName]] sg13g2_buf_$larger
+      set new_slew [net_slew $net $slow_corner]
+      if {$new_slew <= $target} {
+        break
+      }
+    }
+  }
+  puts [format "repair: %s from %.3f to %.3f ns, %s from %s to %s" $name $slew $new_slew \
+    [$driver getName] $cell [[$driver getMaster] getName]]
+  incr sized
+}
+puts "repair: $sized buffers sized up on new nets"
+
+# Legalize the new and resized cells only
+# Every other cell is locked meanwhile, so that the clock tree and the routed
+# nets around the repair keep their wiring.
+set locked [lindex [lock_kept_cells $placed] 1]
+adopt_new_cells
+detailed_placement
+unlock_cells $locked
+
+# Find each net whose pins the repair changed or moved
+# The trunks keep the routing stage's fixed wiring, so the repair must leave
+# their cells in place.
+set touched [touched_nets $placed $pins]
+foreach net [trunk_nets $block] {
+  if {[dict exists $touched [$net getName]]} {
+    error "repair: trunk [$net getName] has a cell that the repair changed or moved"
+  }
+}
+
+# Route the signal nets that reach the partition's ports again too
+# The clock port's net kept its routed wiring in a trial and was left open
+# between the port and the input buffer, so every port's net is routed anew.
+# The clock port's net is a trunk, fixed since the trunk step.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && ![is_trunk $net]} {
+    dict set touched [$net getName] $net
+  }
+}
+puts "repair: [dict size $touched] nets to route again"
+
+# Route every net globally with the routing stage's rules, and remove the
+# touched nets' old wiring
+# An incremental global route started after the repair gave no guides to the
+# nets that the repair created, and the detailed router left those nets
+# without wires (353 opens in sign-off's LVS). A full global route gives every
+# net its guides; the detailed router keeps the wiring of untouched nets.
+set_routing_layers -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+# Keep the guides of the untouched nets
+# A full global route gives every net new guides; the untouched nets get their
+# routing stage's guides back, so that the detailed router finds their wiring
+# inside them.
+set untouched {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+    lappend untouched $net
+  }
+}
+set kept [keep_guides $untouched]
+global_route -congestion_iterations 50
+put_back_guides $kept
+set restored [dict size $kept]
+puts "repair: guides of $restored untouched nets kept"
+remove_wiring $touched
+
+# Remove the leaf clock nets' wiring too, so that the detailed router routes
+# them afresh, as in the routing stage
+# The trunks keep their fixed wiring. Before the trunk step, with the rule on
+# and the routing stage's clock wiring left in place, the router left 87
+# clock nets in pieces, with minimum-area misses on Metal4 and Metal5
+# (sign-off's routing and LVS checks, r12), which its own count of violations
+# and this stage's count of unwired nets did not show (as in r08).
+set clock_rewired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr clock_rewired
+  }
+}
+puts "repair: wiring of $clock_rewired clock nets removed"
+
+# Take the non-default rule off every net but the clock nets before the
+# detailed router
+# The detailed router rewrites every net's wiring. With the rule off the clock
+# nets too, it routed every trunk again at single width (611 of 727 trunk nets
+# in r11). With the rule kept on the clock nets and their wiring removed above,
+# the trunks come out at double width and sign-off's routing and LVS checks
+# pass (trial r12). Holding the clock nets out of the router as special nets
+# was also tried (r12): the router then crashed while writing the pins' access
+# points.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Route those nets, then repair antennas and route again
+set violations [route_in_detail repair 64 3 64]
+global_connect
+puts "repair: $violations router violations"
+
+# Count the signal nets with two or more pins and no wiring
+proc count_unrouted {block} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  puts "repair: $unrouted nets without wiring"
+  return $unrouted
+}
+set unrouted [count_unrouted $block]
+
+# Buffer the memory pins that this stage's route left near their limit, and
+# route their nets again
+# The pins are found above on the routing stage's parasitics. In r23 this
+# stage's route raised two of bank 1's data pins, A_DIN[22] and A_DIN[31],
+# from 0.46 ns to 0.61 and 0.64 ns at the slow corner on the same wires and
+# drivers (about 580 um from an sg13g2_buf_2), against the pins' 0.5952 ns,
+# and sign-off's electrical check failed on them. So the stage extracts its
+# own route, buffers each memory pin over 0.95 of its slew limit or over its
+# load limit less a tenth, as above, and routes the touched nets again. The
+# trunks keep their wiring.
+save_and_extract repair
+set_max_transition 0.565 [current_design]
+set_max_capacitance 0.0576 [current_design]
+set late_pins [macro_pin_violators]
+set_max_transition 1.0 [current_design]
+set_max_capacitance 1.0 [current_design]
+puts "repair: [dict size $late_pins] memory pins near their limit after the route: [dict keys $late_pins]"
+set late_buffers 0
+if {[dict size $late_pins] > 0} {
+  set late_placed [record_cells]
+  set late_pin_counts [record_pin_counts]
+  # The route changed wires since the placement estimate above, which the
+  # resizer refuses to build on (EST-0104 in r23's first trial of this round),
+  # so the new buffers' nets are estimated from placement again
+  estimate_parasitics -placement
+  global_route -start_incremental
+  set late_buffers [buffer_memory_pins $late_pins]
+  set late_locked [lindex [lock_kept_cells $late_placed] 1]
+  adopt_new_cells
+  detailed_placement
+  unlock_cells $late_locked
+  set late_touched [touched_nets $late_placed $late_pin_counts]
+  foreach net [trunk_nets $block] {
+    if {[dict exists $late_touched [$net getName]]} {
+      error "repair: trunk [$net getName] has a cell that the memory pin buffers moved"
+    }
+  }
+  remove_wiring $late_touched
+  global_route -end_incremental
+  global_connect
+  puts "repair: $late_buffers buffers at memory pins after the route, [dict size $late_touched] nets to route again"
+  set violations [route_in_detail repair 64 3 64]
+  global_connect
+  puts "repair: $violations router violations after the memory pin buffers"
+  set unrouted [count_unrouted $block]
+}
+
+save_routed_stage repair [list router_violations $violations unrouted_nets $unrouted memory_pin_buffers_after_route $late_buffers]
