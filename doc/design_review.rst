@@ -281,9 +281,12 @@ misread, and each fix is a step of the flow or a check in it.
        full global route and were routed and fixed again. The eco's
        late-round route wrote them back as ROUTED with the same segments
        and the check stopped the stage (r22); each save now fixes such a
-       trunk again, and r23's trial ran to its final layout. But 6 of the 17,
-       routed by the eco's router with every layer open, run 12 to 105 um
-       off the clock layers there, so the item stays open at the top. Routed
+       trunk again, and r23's trial A ran to its final layout. But 6 of the
+       17, routed by the eco's router with every layer open, run 12 to 105 um
+       off the clock layers there. All 17 fed clock buffers that the eco
+       sized up for register clock-pin slew; with that sizing run before the
+       trunk route (r23 trial C) the eco changed 2 trunks and the final
+       layout has 0 of 1,035 off the clock layers. Routed
        alone on the clock layers in a session of their own, with the
        signal wiring held fixed (r23 trial B, dropped), 6 of the 17, four
        of them among those 6, kept violations beside partition pins and bus
@@ -311,15 +314,16 @@ the trunk route would base them on global-route estimates. A signal session
 that follows a trunk session also routes the trunks again unless they are
 fixed (99 failures in r21), so that way needs the fixed wiring as well. The
 part of it that removes a cause stands: the top locks its clock-tree cells
-through the global-route stage's repairs. The 6 top trunks that r23's trial
-leaves off the clock layers are all changed by the eco's edits after the
-trunk route, which is the case that this way removes; a trial of it, with
-the eco's clock edits made on the global route's parasitics before the
-trunk stage, has not been run.
+through the global-route stage's repairs, and so does its one clock edit
+that changed trunks in r23: the sizing of register-clock buffers now runs in
+the global-route stage, on placement parasitics, before the trunk stage
+(r23 trial C). The eco's trims, hub delays and useful skew stay after the
+routing stage; in trial C they changed 2 trunks, which kept to the clock
+layers.
 
 The clock-layer report, which must show every clock trunk on Metal4 or
 Metal5 at double width, failed on 36 of 876 trunk nets in the partition and
 30 of 1,035 at the top in r20 and r21. With the trunk stage it passes on the
-partition's layouts of r22 and r23 (0 of 876), and at the top it fails on 6
-of 1,034 on r23's trial layout, all of them trunks that the eco's edits
-changed (see C4). That flow has not built a release yet.
+partition's layouts of r22 and r23 (0 of 876), and at the top on r23's trial
+C (0 of 1,035), once the eco's clock-buffer sizing runs before the trunk
+route (see C4). That flow has not built a release yet.

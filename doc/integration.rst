@@ -654,10 +654,11 @@ fails on a pin over the specification's 0.5 ns.
      - 0.181 ns (r20); 0.179 ns (r22 trial, r23 build)
    * - ``ofe_top``
      - fails in r20, 30 of 1,035 trunk nets (worst ``clock_input33136``,
-       994.1 um off the clock layers); 6 of 1,034 on r23's trial layout
-       (worst ``clknet_leaf_24_u_bus_south.u_window_gate.gated_clk``, 105.2
-       um), all trunks that the eco stage's edits changed
-     - 0.378 ns (r20); 0.385 ns (r23 trial)
+       994.1 um off the clock layers); 6 of 1,034 on r23's trial A (trunks
+       that the eco stage's clock-buffer sizing changed), 0 of 1,035 on r23's
+       trial C, with that sizing before the trunk route (both on r20's
+       partition)
+     - 0.378 ns (r20); 0.385 ns (r23 trial A), 0.361 ns (r23 trial C)
 
 The flow now routes the trunks alone on Metal4 and Metal5 and fixes their
 wiring, so that no later router session routes them again (see *haapsalu-ofe
@@ -668,8 +669,9 @@ each signal route the fixed trunks also stand as routing obstructions of
 their drawn size; with them the partition of r23 passes sign-off's routing,
 DRC and LVS checks, where r22's trial had 21 and 19 Metal4 and Metal5
 spacing misses between trunks and signal wires. At the top, the trunks that
-the eco stage's clock edits change are routed again among the signal nets,
-and 6 of them came out partly off the clock layers in r23's trial.
+the eco stage's clock edits change are routed again among the signal nets:
+6 of them came out partly off the clock layers in r23's trial A, and none
+once the register-clock buffers were sized before the trunk route (trial C).
 
 Partition
 =========

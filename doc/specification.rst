@@ -986,7 +986,8 @@ partition's repair stage or the top's eco stage, routed the trunks again and
 left more of them off the clock layers (36 in the partition and 30 at the top
 in r20). The stages therefore run in this order:
 
-#. The global-route stage routes every net globally and repairs slew, load
+#. The global-route stage sizes up the buffers of slow register clock pins
+   (see "Eco stage"), routes every net globally and repairs slew, load
    and timing on the global routes. At the top the clock tree's cells are
    locked through these repairs, because the incremental global route after
    a legalization routes each moved net again without the clock layers'
@@ -1015,7 +1016,9 @@ in r20). The stages therefore run in this order:
    fixed, since a fixed trunk over the rule crashed the next repair (r22). The
    partition's repair stage stops with an error if it changes a trunk's
    cell. At the top, the eco stage's clock edits (trims, hub delays, resized
-   clock buffers) change a few trunks, 16 in r22. Those lose their wiring,
+   clock buffers) change a few trunks: 17 in r22 and in r23's trial A, all
+   by resized clock buffers, and 2 in r23's trial C, where the global-route
+   stage sizes those buffers before the trunk stage. Those lose their wiring,
    get clock-layer guides from a full global route in which every other net
    keeps its guides, are routed with the eco's other nets and are fixed
    again. The mending rounds leave fixed trunks alone,
@@ -1080,7 +1083,11 @@ net is made without parasitics. The stage works in this order:
    into a strip or bank, whose input limit is 0.595 ns.
 #. Size up the clock buffers of nets whose register clock pins reach 0.20 ns
    at the slow corner, since sign-off holds port registers to 150 ps at the
-   typical corner.
+   typical corner. The global-route stage makes the same step first, on
+   placement parasitics at 0.15 ns and before the global route, because a
+   resized buffer changes the trunk that feeds it: done here alone, it
+   changed 17 trunks in r23's trial A, 6 of which the eco's router took off
+   the clock layers; with the earlier step the eco sized none (trial C).
 #. Split each net still over its target at its largest driver with a buffer
    halfway between the driver and the mean place of its loads.
 #. Size the cells of paths that miss setup.

@@ -113,3 +113,54 @@ with 0 violations, but that route left the trunk
 ``clknet_3_2_0_u_part_in.beat_clk`` without wiring, which the trunk check
 found at the save and stopped the stage. The cause inside the router was
 not examined; the round was dropped.
+
+Partition trial D (``r23/part_trial_d.txt``): the repair stage put 74
+buffers at memory pins before its route (29 in the build), its route left 0
+violations and 0 unrouted nets, and all 876 trunks kept. The finishing
+stage's report: setup +0.181 ns, hold +0.017 ns at the fast corner, 0 slew
+and 0 load violations; clock-layer report 0 of 876; clock slew 0.179 ns.
+``signoff run signoff/ofe_part.toml -j 8 --only
+electrical,slack,routing,drc,lvs,antenna --out build/signoff_r23d_part``:
+all six pass (setup +0.367 ns, hold +0.083 ns), ``drc`` and ``lvs``
+included. The full sign-off of this layout was not run.
+
+Top trial C (``r23/top_trial_c.txt``, ``r23/top_trial_c_flat.txt``): the
+global-route stage sized up 53 clock buffers on placement parasitics at 0.15
+ns (the eco stage of trial A had sized 17 at 0.20 ns on the routed ones);
+the trunk stage fixed 997 trunks and handed 2 to the routing stage, as in
+r22; the routing stage reached 0 violations (setup -0.601 ns); the eco stage
+sized no clock buffer, changed 2 trunks (a hub leaf delay and one more),
+and ran to 0 router violations and 0 nets in pieces; the reroute and
+finishing stages followed. On the final layout the clock-layer report
+passes, 0 of 1,035 trunk nets failing, and clock slew is at most 0.361 ns
+(slow corner, 0 of 6,542 pins over 0.5 ns). Flat timing (``make
+flat-timing``) fails in shift at the fast corner on one hold path, -0.003
+ns, from the core register ``u_level_ctrl.shadow_set[0]`` into the scan
+input of the ring register ``config_set[8]`` (launch clock 1.467 ns, capture
+1.822 ns; trial A had +0.006 ns in that run); the other three runs pass:
+setup +0.013 ns (func, slow), hold at least +0.045 ns in func, skew at most
+0.486 ns (shift, slow), insertion at most 4.369 ns. ``signoff run signoff/ofe_top.toml -j 4
+--only electrical,slack,routing,clocks --out build/signoff_r23c_top``: all
+four pass (setup +0.166 ns, hold +0.023 ns; ``r23/top_trial_c_signoff.txt``). DRC, LVS and the rest of
+sign-off were not run on this layout, and it uses r20's partition.
+
+The non-release sign-off of top trial A also reports 16,384 metal1_pin
+off-grid shapes from 4139.68, 2687.06 um on, inside ``u_part1``, as r18's
+did at the same places; the release runs check the kit's main rules only at
+the top, where r20 and r21 passed. Not examined further.
+
+Open after r23
+--------------
+
+- No release: ``make signoff`` from an empty folder with the flow of
+  2abf391 has not run, so neither level has a final layout of this flow
+  that sign-off has judged in full, and the top has not been built on a
+  partition of this flow.
+- Top trial C misses flat hold by 0.003 ns on a scan hop from the core into
+  the ring in shift at the fast corner; the eco delays only the hops from
+  the ring into the core.
+- The eco stage's two remaining trunk changes (a hub leaf delay, and one
+  more) are routed with every layer open; in trial C they stayed on the
+  clock layers, which nothing in the flow ensures.
+- The cause of the trunk that partition trial C's second route left
+  unwired was not examined.
