@@ -247,8 +247,10 @@ misread, and each fix is a step of the flow or a check in it.
        21 Metal4 spacing misses between fixed trunks and signal wires, and
        DRC on 19; with the obstructions, the partition of r23 (the flow's
        first build from an empty folder, stopped at the top) passes both
-       and LVS. At the top, r23's trial layout (r20's partition) is
-       judged in the r23 record.
+       and LVS. At the top, sign-off's routing check passes on r23's
+       trials A and C, and its DRC on trial A fails only on the
+       metal1_pin off-grid rule inside a partition, as in r18, with the
+       kit's other rules passing (r20's partition in both).
    * - C3
      - Extraction orders every wire again and writes it as ROUTED at the
        layer's default width without patches. After an extraction inside a

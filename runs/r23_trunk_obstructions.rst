@@ -18,7 +18,7 @@ Runs
    * - run
      - what ran
    * - partition trial
-     - The stages from routing on, by the trial chain at eight threads, on
+     - The stages from routing on, by the trial chain (``r22/trials/part_chain.sh``) at eight threads, on
        r22's trunk-stage database, at 6f86bea. Stopped in the routing
        stage's fifth iteration (157 violations, falling as in r20), when the
        build below started, since that build runs the same stages.
@@ -35,7 +35,7 @@ Runs
    * - top trial A
      - r20's clock-tree database and r20's partition with r22's trunk-stage
        database, the routing, eco, reroute and finishing stages by
-       ``r23/trials/top_chain.sh`` (with ``STAGES`` set to those four) at six
+       ``r22/trials/top_chain.sh`` (with ``STAGES`` set to those four) at six
        threads, at 6f86bea; then the clock-layer report, and ``signoff run
        signoff/ofe_top.toml -j 6 --out build/signoff_r23_top``, in which
        ``size`` and ``equiv`` cannot run since this clone has no top
@@ -59,7 +59,7 @@ Runs
        and sign-off's electrical check.
    * - top trial C
      - r20's clock-tree database and partition, the stages from the global
-       route on by ``r23/trials/top_chain.sh`` at six threads, with the
+       route on by ``r22/trials/top_chain.sh`` at six threads, with the
        clock-buffer sizing for register clock pins also run at the start of
        the global-route stage, on placement parasitics at 0.15 ns, as
        committed after r23.
@@ -148,6 +148,10 @@ The non-release sign-off of top trial A also reports 16,384 metal1_pin
 off-grid shapes from 4139.68, 2687.06 um on, inside ``u_part1``, as r18's
 did at the same places; the release runs check the kit's main rules only at
 the top, where r20 and r21 passed. Not examined further.
+
+Pictures: ``ofe_part_r23_routed.png`` is the r23 build's partition,
+``ofe_top_r23_trial_routed.png`` top trial C's final layout, both drawn from
+their GDS by ``flow/picture.py``.
 
 Open after r23
 --------------
