@@ -1098,7 +1098,12 @@ net is made without parasitics. The stage works in this order:
    setup slack allows.
 #. Put a delay cell at each scan input of a core register that a ring
    register (the ring's reset synchronizer included) drives, because that hop
-   is a crossing in ``func`` and gets no hold repair there.
+   is a crossing in ``func`` and gets no hold repair there; and at each scan
+   input of a register behind the ring clock multiplexer that a core register
+   drives, because in shift the multiplexer clocks the ring later (r23's top
+   trial C missed flat hold there by 0.003 ns). The second kind is found by
+   its clock path, since synthesis names some ring output registers, such as
+   ``config_set``, after their nets.
 #. Legalize the new cells, route their nets again, and repair antennas in two
    rounds.
 #. Repeat the slew sizing and splitting once with the stage's own parasitics

@@ -57,6 +57,10 @@ Runs
        before the repair's route, at 0.45 ns instead of the pins' limit;
        on the build's routing-stage database, then the finishing stage
        and sign-off's electrical check.
+   * - top trial E
+     - Trial C's routing-stage database, the eco (with the scan-hop delays
+       from the core into the ring, as committed after r23), reroute and
+       finishing stages at twelve threads.
    * - top trial C
      - r20's clock-tree database and partition, the stages from the global
        route on by ``r22/trials/top_chain.sh`` at six threads, with the
@@ -149,8 +153,19 @@ off-grid shapes from 4139.68, 2687.06 um on, inside ``u_part1``, as r18's
 did at the same places; the release runs check the kit's main rules only at
 the top, where r20 and r21 passed. Not examined further.
 
+Top trial E (``r23/top_trial_e.txt``): the eco stage also delays each
+scan hop from a core register into a register behind the ring clock
+multiplexer (39 hops, found by their clock path), run with the reroute and
+finishing stages on trial C's routing-stage database at twelve threads.
+The eco changed the same 2 trunks; the clock-layer report passes (0 of
+1,035); flat timing passes in all four runs: setup +0.013 ns (func, slow),
+hold at least +0.042 ns (shift and func, fast; the miss of trial C is gone),
+skew at most 0.479 ns, insertion at most 4.362 ns. Sign-off's electrical,
+slack, routing and clocks checks pass (setup +0.176 ns, hold +0.066 ns;
+``r23/top_trial_e_signoff.txt``).
+
 Pictures: ``ofe_part_r23_routed.png`` is the r23 build's partition,
-``ofe_top_r23_trial_routed.png`` top trial C's final layout, both drawn from
+``ofe_top_r23_trial_routed.png`` top trial E's final layout, both drawn from
 their GDS by ``flow/picture.py``.
 
 Open after r23
@@ -160,9 +175,10 @@ Open after r23
   2abf391 has not run, so neither level has a final layout of this flow
   that sign-off has judged in full, and the top has not been built on a
   partition of this flow.
-- Top trial C misses flat hold by 0.003 ns on a scan hop from the core into
-  the ring in shift at the fast corner; the eco delays only the hops from
-  the ring into the core.
+- Top trial C missed flat hold by 0.003 ns on a scan hop from the core into
+  the ring in shift at the fast corner; the eco now delays those hops too,
+  and trial E passes, but only on r20's partition and without DRC, LVS or
+  the full sign-off.
 - The eco stage's two remaining trunk changes (a hub leaf delay, and one
   more) are routed with every layer open; in trial C they stayed on the
   clock layers, which nothing in the flow ensures.

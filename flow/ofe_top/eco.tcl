@@ -342,6 +342,50 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $scan_hops] scan hops from the ring into the core delayed: $scan_hops"
 
+# Delay the scan hops from the core into registers behind the ring clock
+# multiplexer
+# In shift the multiplexer clocks the ring's registers later than the core's,
+# and r23's top trial C missed hold in flat timing by 0.003 ns (shift, fast
+# corner) on the hop from u_level_ctrl.shadow_set[0] into config_set[8],
+# whose capture clock came 0.355 ns after the launch. config_set is a ring
+# output register that synthesis named after its net, so the ring's
+# registers are found here by their clock path, not by name. Each such scan
+# input fed straight by a core register gets one delay cell, as above.
+proc ring_clocked {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} {
+    return 0
+  }
+  foreach cell [clock_cells_above $clock 60] {
+    if {[string match "u_ring_clock_mux.*" [$cell getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set core_hops {}
+foreach inst [$block getInsts] {
+  set scan_in [$inst findITerm SCD]
+  if {$scan_in eq "NULL" || ![ring_clocked $inst]} {
+    continue
+  }
+  set net [$scan_in getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  if {[$driver findITerm CLK] eq "NULL" || [ring_register [$driver getName]] || [ring_clocked $driver]} {
+    continue
+  }
+  lassign [$scan_in getAvgXY] found x y
+  insert_buffer -buffer_cell $delay_cell -load_pins [sta::find_pin [$scan_in getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_hop_cell -net_name scan_hop_net
+  lappend core_hops [$scan_in getName]
+}
+puts "eco: [llength $core_hops] scan hops from the core into the ring delayed: $core_hops"
+lappend scan_hops {*}$core_hops
+
 # Legalize the new and resized cells only
 lassign [lock_kept_cells $placed] new_cells locked
 puts "eco: [llength $new_cells] new or resized cells" 
