@@ -456,6 +456,7 @@ if {[dict size $touched] > 0} {
   # The routing stage's router kept two shorts through its last 30
   # iterations in r13, and in r14 its iterations over the crowded spot took
   # about four minutes each without converging, so this route stops sooner.
+  set wiring [trunk_wiring_now $block]
   route_around_fixed -output_drc $drc_report -droute_end_iter 8 -verbose 1
   # Rerouted nets can break the antenna rule again (31 nets in r14's final
   # layout, with no repair after this stage's route), so one round of diodes
@@ -463,6 +464,7 @@ if {[dict size $touched] > 0} {
   # r15's first eco run kept 2 nets over the rule after one round (ratios
   # 233 and 209), so a second round follows when needed.
   antenna_rounds 2 $drc_report 8 "eco: %d nets over the antenna rule after eco route %d"
+  put_back_torn_trunks $block $wiring
 } else {
   close [open $drc_report w]
 }
@@ -518,8 +520,10 @@ global_connect
 puts "eco: late round, [llength $late_cells] new or resized cells, [dict size $late_touched] nets to route again"
 if {[dict size $late_touched] > 0} {
   check_placement -verbose
+  set wiring [trunk_wiring_now $block]
   route_and_mend $block $drc_report
   antenna_rounds 2 $drc_report 8 "eco: %d nets over the antenna rule after the late route %d"
+  put_back_torn_trunks $block $wiring
   mend_clock_ports $block $drc_report
   save_and_extract eco
 }

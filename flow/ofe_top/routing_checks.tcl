@@ -94,12 +94,51 @@ proc mend_clock_ports {block drc_report} {
   }
 }
 
+# Put back the wiring of fixed trunks that a route tore up
+# The router's near-violation rip-up clears the nets beside a violation
+# marker without asking whether they are fixed, and it writes no fixed net
+# back, so such a trunk comes out of the route unwired (finding C1). In r24
+# the eco stage's late round lost five line-buffer capture trunks so, in the
+# route of its first antenna round, and the trunk check stopped the stage.
+# Each route after the trunk step is therefore preceded by a record of the
+# fixed trunks' wiring and pins (record_trunk_wiring), and each trunk that
+# the route left with no wire at all, on the same pins, gets its recorded
+# wiring back as FIXED. During the route its Metal4 and Metal5 segments
+# stood as obstructions of drawn size (route_around_fixed), so no signal
+# wire took their place there; a trunk whose pins changed, or whose wiring
+# changed in any other way, is left for the trunk check to fail on.
+proc put_back_torn_trunks {block saved} {
+  set put_back {}
+  dict for {name item} $saved {
+    lassign $item steps pins
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]] ne [lsort -integer $pins]} {
+      continue
+    }
+    encode_steps [odb::dbWire_create $net] $steps FIXED
+    lappend put_back $name
+  }
+  puts "$::routing_stage: wiring of [llength $put_back] trunks torn up by the router put back: $put_back"
+  return $put_back
+}
+proc trunk_wiring_now {block} {
+  if {![info exists ::trunk_record]} {
+    return {}
+  }
+  return [record_trunk_wiring $block $::trunk_record]
+}
+
 # Route, then mend the clock input nets
 # A trial of the clock trim on r18's routed top routed one net again after
 # the mending rounds, and that route left clk off its port (STA-1670 on the
 # extracted parasitics), so every later route is followed by the port check.
 proc route_and_mend {block drc_report {iterations 8}} {
+  set wiring [trunk_wiring_now $block]
   route_around_fixed -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+  put_back_torn_trunks $block $wiring
   mend_clock_ports $block $drc_report
 }
 
