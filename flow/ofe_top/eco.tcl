@@ -497,8 +497,13 @@ set slow_spef [file join $out_dir eco_$slow_corner.spef]
 # next larger drive, a net whose driver is at its largest gets another buffer
 # halfway, the edited cells are legalized alone, and their nets are routed
 # again once, with the antenna rounds as above. The reroute rounds below then
-# mend any net that this route leaves in pieces.
+# mend any net that this route leaves in pieces. The trunks' wiring is
+# recorded before the round's edits: in r24 the round left five line-buffer
+# capture trunks unwired, which its route's own record did not hold, and
+# those whose pins and cells stayed in place get their wiring back after the
+# round's routes (see put_back_torn_trunks).
 set late_before [record_cells]
+set late_wiring [trunk_wiring_now $block]
 global_route -start_incremental
 set late_resized [size_up_slow_drivers $block $slow_corner]
 set late_split [split_slow_nets $block $slow_corner]
@@ -514,16 +519,19 @@ dict for {name net} $late_touched {
     error "eco: the late round changed trunk $name"
   }
 }
+report_unwired_trunks $block $late_wiring "after the late round's legalization"
 remove_wiring $late_touched
 global_route -end_incremental
 global_connect
+report_unwired_trunks $block $late_wiring "after the late round's global route"
 puts "eco: late round, [llength $late_cells] new or resized cells, [dict size $late_touched] nets to route again"
 if {[dict size $late_touched] > 0} {
   check_placement -verbose
-  set wiring [trunk_wiring_now $block]
   route_and_mend $block $drc_report
+  report_unwired_trunks $block $late_wiring "after the late route"
   antenna_rounds 2 $drc_report 8 "eco: %d nets over the antenna rule after the late route %d"
-  put_back_torn_trunks $block $wiring
+  report_unwired_trunks $block $late_wiring "after the late antenna rounds"
+  put_back_torn_trunks $block $late_wiring
   mend_clock_ports $block $drc_report
   save_and_extract eco
 }

@@ -103,19 +103,23 @@ proc mend_clock_ports {block drc_report} {
 # Each route after the trunk step is therefore preceded by a record of the
 # fixed trunks' wiring and pins (record_trunk_wiring), and each trunk that
 # the route left with no wire at all, on the same pins, gets its recorded
-# wiring back as FIXED. During the route its Metal4 and Metal5 segments
+# wiring back as FIXED, provided that its pins and their cells' places and
+# orientations are the recorded ones. During the route its Metal4 and Metal5 segments
 # stood as obstructions of drawn size (route_around_fixed), so no signal
 # wire took their place there; a trunk whose pins changed, or whose wiring
 # changed in any other way, is left for the trunk check to fail on.
+proc pin_places {net} {
+  lsort [lmap iterm [$net getITerms] {list [$iterm getId] [[$iterm getInst] getLocation] [[$iterm getInst] getOrient]}]
+}
 proc put_back_torn_trunks {block saved} {
   set put_back {}
   dict for {name item} $saved {
-    lassign $item steps pins
+    lassign $item steps pins places
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] ne "NULL"} {
       continue
     }
-    if {[lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]] ne [lsort -integer $pins]} {
+    if {[pin_places $net] ne $places} {
       continue
     }
     encode_steps [odb::dbWire_create $net] $steps FIXED
@@ -124,11 +128,26 @@ proc put_back_torn_trunks {block saved} {
   puts "$::routing_stage: wiring of [llength $put_back] trunks torn up by the router put back: $put_back"
   return $put_back
 }
+# Print the recorded trunks that have no wiring at a point of a stage
+proc report_unwired_trunks {block saved where} {
+  set unwired {}
+  dict for {name item} $saved {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      lappend unwired $name
+    }
+  }
+  puts "$::routing_stage: [llength $unwired] recorded trunks unwired $where: $unwired"
+}
 proc trunk_wiring_now {block} {
   if {![info exists ::trunk_record]} {
     return {}
   }
-  return [record_trunk_wiring $block $::trunk_record]
+  set saved {}
+  dict for {name item} [record_trunk_wiring $block $::trunk_record] {
+    dict set saved $name [list {*}$item [pin_places [$block findNet $name]]]
+  }
+  return $saved
 }
 
 # Route, then mend the clock input nets
