@@ -227,6 +227,50 @@ proc split_slow_nets {block corner} {
 set split_nets [split_slow_nets $block $slow_corner]
 puts "eco: [llength $split_nets] nets split for slew over $slew_target ns"
 
+# Give back the hold delay cells that setup-short paths pass and hold no
+# longer needs
+# The clock-tree stage repairs hold on placement parasitics, and in r24 a
+# trimmed branch's delay buffer stood at one end of a net whose registers lay
+# up to 1 mm apart (pw_valid[2], tile_credit[0] and the south port
+# registers), whose clock then read 1.1 ns of slew there. Hold repair put
+# delay cells (sg13g2_dlygate4sd3_1, 0.8 ns each at the slow corner) on the
+# branches into those registers, and three of them lay on the path from
+# u_win_steer.in_part[0] to win_tready, which the routing stage read at
+# -0.944 ns and the reroute stage at -0.198 ns. Once the clock was sized and
+# routed, the hold slack through each of the three read 0.68 ns or more at
+# the fast corner. Each resizer hold cell on the worst path to an endpoint
+# under the useful-skew margin below is swapped for an sg13g2_buf_1 on the
+# same nets; the swap stays only where the hold slack through the cell's
+# output, at every corner loaded, keeps the margin. Every hold path that the
+# swap shortens passes that output, so the check covers them all.
+set hold_swap_margin 0.10
+set swap_candidates {}
+foreach path [find_timing_paths -path_delay max -slack_max 0.10 -group_path_count 100 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match "sg13g2_dlygate*" [[$inst getMaster] getName]] && [string match "hold*" [$inst getName]]} {
+      dict set swap_candidates [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
+set hold_swapped {}
+dict for {name cell} $swap_candidates {
+  replace_cell [get_cells $name] sg13g2_buf_1
+  set hold_slack [get_property [get_pins $name/X] slack_min]
+  if {$hold_slack < $hold_swap_margin} {
+    replace_cell [get_cells $name] $cell
+    puts [format "eco: %s kept, hold %.3f ns through it as sg13g2_buf_1" $name $hold_slack]
+    continue
+  }
+  dict set hold_swapped $name $hold_slack
+  puts [format "eco: %s swapped for sg13g2_buf_1, hold %.3f ns through it" $name $hold_slack]
+}
+puts "eco: [dict size $hold_swapped] of [dict size $swap_candidates] hold delay cells on setup-short paths swapped for buffers"
+
 # Size up the cells of paths that miss setup
 # Only sizing is allowed, so that no net without parasitics is made.
 repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap" -max_passes 20
@@ -575,6 +619,7 @@ add_to_report eco [list \
   clock_buffers_trimmed $clock_trimmed \
   clock_leaves_delayed [llength $raised_leaves] \
   useful_skew_buffers [dict size $skewed] \
+  hold_cells_swapped [dict size $hold_swapped] \
   clock_buffers_resized $clock_resized \
   port_check_errors $port_check_errors \
   drc_nets_rerouted [llength $drc_rerouted] \
