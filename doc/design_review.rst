@@ -231,7 +231,13 @@ misread, and each fix is a step of the flow or a check in it.
        and reroute stages found all trunks as recorded, once the antenna
        repair's loss of trunk wiring (C5) was put right. The check stopped
        the routing stage on that loss, the eco stage on trunks written back
-       as ROUTED (r22), and a bad input (r22 record).
+       as ROUTED (r22), and a bad input (r22 record). In r24 it stopped the
+       top's eco stage twice on five capture trunks left unwired; the loss
+       came from the late round's incremental global route, not from the
+       router. The eco stage now records the trunks' wiring before that
+       round and puts it back on a trunk left unwired whose pins and cells
+       stayed in place (a9bcecb); the stage then kept all 1,171 trunks.
+       The put-back has not yet been through sign-off's DRC at the top.
    * - C2
      - The router reads a fixed net's paths at the layer's default width,
        ignoring the trunk rule, so it checks other nets' wires against half
@@ -292,7 +298,11 @@ misread, and each fix is a step of the flow or a check in it.
        alone on the clock layers in a session of their own, with the
        signal wiring held fixed (r23 trial B, dropped), 6 of the 17, four
        of them among those 6, kept violations beside partition pins and bus
-       wiring and were handed back to the signal route.
+       wiring and were handed back to the signal route. In r24, the first
+       top built on the trunk flow's partition, the eco's sizing again
+       changed 5 trunks, above delay buffers that the global-route stage
+       had already sized once, and 3 of them came out partly off the clock
+       layers (3 of 1,206).
    * - C5
      - An antenna repair after the trunk step adds a diode that no route can
        wire to a fixed trunk, and a layer jumper changes only the guides.
@@ -328,4 +338,7 @@ Metal5 at double width, failed on 36 of 876 trunk nets in the partition and
 30 of 1,035 at the top in r20 and r21. With the trunk stage it passes on the
 partition's layouts of r22 and r23 (0 of 876), and at the top on r23's trial
 C (0 of 1,035), once the eco's clock-buffer sizing runs before the trunk
-route (see C4). That flow has not built a release yet.
+route (see C4). The one-command build of r24 passes it in the partition (0
+of 876, signed off) and fails it at the top (3 of 1,206, see C4), where
+flat setup and skew fail too; no release has been built with the trunk
+step.

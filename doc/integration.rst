@@ -650,21 +650,24 @@ fails on a pin over the specification's 0.5 ns.
      - clock slew, worst at the slow corner
    * - ``ofe_part``
      - fails in r20, 36 of 876 trunk nets; 0 of 876 on r22's trial layout
-       and on r23's build
-     - 0.181 ns (r20); 0.179 ns (r22 trial, r23 build)
+       and on the builds of r23 and r24 (r24's partition is signed off)
+     - 0.181 ns (r20); 0.179 ns (r22 trial, r23 and r24 builds)
    * - ``ofe_top``
      - fails in r20, 30 of 1,035 trunk nets (worst ``clock_input33136``,
        994.1 um off the clock layers); 6 of 1,034 on r23's trial A (trunks
        that the eco stage's clock-buffer sizing changed), 0 of 1,035 on r23's
        trial C, with that sizing before the trunk route (both on r20's
-       partition)
-     - 0.378 ns (r20); 0.385 ns (r23 trial A), 0.361 ns (r23 trial C)
+       partition); 3 of 1,206 on r24's build (trunks that the eco stage's
+       sizing changed again)
+     - 0.378 ns (r20); 0.385 ns (r23 trial A), 0.361 ns (r23 trial C),
+       0.492 ns (r24)
 
 The flow now routes the trunks alone on Metal4 and Metal5 and fixes their
 wiring, so that no later router session routes them again (see *haapsalu-ofe
 specification*, section "Clock trunks"). Release 1.0 has r20's layouts, on
 which the report fails. The flow with the trunk step has not yet built a
-release. The router reads a fixed trunk at the default width, so during
+release: its first one-command build (r24) signed off the partition and
+failed at the top. The router reads a fixed trunk at the default width, so during
 each signal route the fixed trunks also stand as routing obstructions of
 their drawn size; with them the partition of r23 passes sign-off's routing,
 DRC and LVS checks, where r22's trial had 21 and 19 Metal4 and Metal5

@@ -1022,7 +1022,16 @@ in r20). The stages therefore run in this order:
    get clock-layer guides from a full global route in which every other net
    keeps its guides, are routed with the eco's other nets and are fixed
    again. The mending rounds leave fixed trunks alone,
-   and a trunk in pieces or off its clock port stops the stage.
+   and a trunk in pieces or off its clock port stops the stage. In r24 the
+   eco stage's late round lost the wiring of five fixed capture trunks in
+   its incremental global route, whose pins and cells had not moved. The
+   round therefore records every trunk's wiring before its edits, and each
+   trunk that it leaves unwired on the same pins and cell places gets the
+   recorded wiring back, as FIXED, after the round's routes; every route of
+   the eco and reroute stages does the same for the trunks that the route
+   itself leaves unwired. The trunks' Metal4 and Metal5 segments stand as
+   obstructions through those routes, so no signal wire takes their place
+   there; their via stacks below Metal4 are not held.
 
 Extraction orders every wire again and writes it as ROUTED at the layer's
 default width without patches, so each routed stage saves its database first
@@ -1090,6 +1099,12 @@ net is made without parasitics. The stage works in this order:
    the clock layers; with the earlier step the eco sized none (trial C).
 #. Split each net still over its target at its largest driver with a buffer
    halfway between the driver and the mean place of its loads.
+#. Swap each resizer hold delay cell on the worst path to an endpoint
+   under 0.10 ns of setup slack for an ``sg13g2_buf_1`` on the same nets,
+   where the hold slack through the cell then keeps 0.10 ns at every corner
+   loaded. In r24 the clock-tree stage's hold repair, on clocks that its
+   trim had mis-estimated, left three such cells (2.4 ns) on the path from
+   ``u_win_steer.in_part[0]`` to ``win_tready``.
 #. Size the cells of paths that miss setup.
 #. Put an ``sg13g2_buf_2`` at the clock pin of each register whose data pin
    is still under 0.1 ns of setup slack, where the register's own paths out
