@@ -148,8 +148,14 @@ x24, hold cells on setup-short paths (489550b): on the build's routing
 stage, the eco's new step swapped 6 of 6 candidate cells (the three above
 and ``hold35066``, ``hold34356``, ``hold35067`` on the paths from
 ``pt_credit[3]``), with 0.42 to 0.68 ns of hold slack through each
-afterwards. The trial was running from the eco stage on when this record
-was written.
+afterwards (``r24/trial_x24.txt``). The eco stage then read setup -0.010
+ns and the reroute stage -0.012 ns, on an input port's path into a
+line-buffer clock gate (``pix_tvalid`` to ``u_pix_in.g_entry[1]``'s gate).
+Flat timing on the final layout: setup +0.062 ns (func, slow), hold at
+least +0.002 ns (shift, slow) and +0.046 ns at the fast corner; skew
+unchanged at 0.709 ns (func) and 0.907 ns (shift), since the tree is r24's.
+The clock-layer report still fails on the same 3 trunks (249.5 um at
+worst), which the eco's clock-buffer sizing changed as before.
 
 x25, the trim's delay in front of the net's driver: the clock-tree stage's
 latest sink falls from 4.572 to 4.312 ns on placement parasitics, its worst
