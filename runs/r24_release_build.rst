@@ -48,8 +48,8 @@ Runs
        THREADS=8`` from the routing stage.
    * - trial x25
      - The clock-tree stage with the trim's delay buffer put in front of the
-       net's own driver (a patch of ``flow/clock_balance.tcl``, not
-       committed), on a copy of the build's placement, then the later top
+       net's own driver (``r24/trials/trim_at_driver.patch``, not in the
+       flow), on a copy of the build's placement, then the later top
        stages at the flow of 489550b, stage by stage by hand at six and
        eight threads.
 
