@@ -26,6 +26,7 @@ foreach corner $corners {
 # Record each cell's place and size, and each net's pin count
 set placed [record_cells]
 set pins [record_pin_counts]
+set pin_sets [record_pin_sets]
 
 # Start the incremental global route ahead of any edit
 set_routing_layers -clock Metal4-Metal5
@@ -443,6 +444,9 @@ check_placement -verbose
 # The trunks among them, such as the nets around a trimmed or resized clock
 # buffer, lose their fixed wiring and are fixed again after this route.
 set touched [touched_nets $placed $pins]
+dict for {name net} [nets_with_new_pins $pin_sets] {
+  dict set touched $name $net
+}
 set retrunked {}
 dict for {name net} $touched {
   if {[is_trunk $net]} {

@@ -300,3 +300,27 @@ proc reroute_violating_nets {block drc_report limit save_each_round} {
   }
   return $rerouted
 }
+
+# Record the pins of every net, and find the nets whose pins changed
+# A net that loses one load and gains another keeps its pin count, so the
+# count alone misses it: in trial x25 of r24 the eco's trim took one
+# balancing buffer out, its loads joined the trunk above it with the same
+# number of pins, and the trunk kept wiring to the removed buffer's pin
+# until the route wrote it again as ROUTED, which the trunk check stopped.
+proc record_pin_sets {} {
+  set sets {}
+  foreach net [[ord::get_db_block] getNets] {
+    dict set sets [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  return $sets
+}
+proc nets_with_new_pins {sets} {
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $sets $name] && [dict get $sets $name] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
+      dict set changed $name $net
+    }
+  }
+  return $changed
+}
