@@ -162,8 +162,22 @@ latest sink falls from 4.572 to 4.312 ns on placement parasitics, its worst
 clock slew from 1.143 ns (``tile_credit[0]``) to 0.502 ns, its setup from
 -0.350 to -0.247 ns, and its hold repair inserts 791 cells instead of 829;
 the trim's passes no longer undo each other (pass 5 takes nothing out).
-The trial was running from the global-route stage on when this record was
-written.
+The global-route stage then read a worst clock slew of 0.518 ns (1.332 ns
+in r24) and setup -0.226 ns; the routing stage setup -0.468 ns (-0.944 ns in
+r24) with 0 router violations (24 in r24) and a worst clock slew of 0.494
+ns. Its eco stage took one balancing buffer out in its trim, whose loads
+joined the trunk above it (``clock_delay33884``) with that trunk's pin count
+unchanged; the eco found no changed trunk, its route wrote the trunk back as
+ROUTED on new segments, and the trunk check stopped the stage. Commit
+919033a counts a net whose pins changed at the same count as touched, so
+that such a trunk is routed again as a changed trunk and fixed again; the
+eco stage of x25 was running again with it when this record was updated.
+
+x24's layout in sign-off (``signoff run signoff/ofe_top.toml -j 6 --only
+routing,lvs,drc,electrical,slack,parasitics``, ``r24/trial_x24_signoff.txt``):
+parasitics, electrical, slack and routing pass; LVS stops on the partition,
+which that trial folder's copy had not signed off (sign-off asks for the
+partition's own sign-off first).
 
 Open after r24
 --------------
