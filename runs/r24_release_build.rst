@@ -170,20 +170,35 @@ joined the trunk above it (``clock_delay33884``) with that trunk's pin count
 unchanged; the eco found no changed trunk, its route wrote the trunk back as
 ROUTED on new segments, and the trunk check stopped the stage. Commit
 919033a counts a net whose pins changed at the same count as touched, so
-that such a trunk is routed again as a changed trunk and fixed again; the
-eco stage of x25 was running again with it when this record was updated.
+that such a trunk is routed again as a changed trunk and fixed again. Run
+again with it, x25's eco stage named the trunk as changed, and the full
+global route that gives changed trunks their clock-layer guides then
+stopped inside OpenROAD (``vector::_M_range_check``, eco.tcl line 499;
+``r24/trial_x25_eco_stop.txt``). That route had run on changed trunks in
+r22, r23 and r24, but never after the trim had taken a buffer out, whose
+net the trim destroys while the incremental global route is open. The
+cause was not looked into further in this session, and x25 has no final
+layout. The same run's legalization of the eco's new cells moved one cell
+423.4 um, which was not looked into either.
 
 x24's layout in sign-off (``signoff run signoff/ofe_top.toml -j 6 --only
 routing,lvs,drc,electrical,slack,parasitics``, ``r24/trial_x24_signoff.txt``):
-parasitics, electrical, slack and routing pass; LVS stops on the partition,
-which that trial folder's copy had not signed off (sign-off asks for the
-partition's own sign-off first).
+parasitics, electrical, slack (setup +0.127 ns, hold +0.050 ns) and routing
+pass. LVS stops on the partition, which that trial folder's copy had not
+signed off (sign-off asks for the partition's own sign-off first). DRC
+fails only on ``metal1_pin_Offgrid`` (16,384 markers), as on r23's trial A,
+which was run the same way; the kit's other main rules pass, so the five
+capture trunks whose wiring the eco put back broke none of them.
 
 Open after r24
 --------------
 
 - Release 1.1 is not made: the top fails the clock-layer report (3 of
   1,206), flat setup (-0.198 ns) and flat skew (0.710 and 0.907 ns).
-- The next step is ``make signoff`` from an empty folder at a commit with
-  the trim fix of x25 and the hold-cell swap of x24, if their trials hold,
-  then the release runs.
+- The next steps: find why the eco's full global route stops after a
+  trim (x25), then judge x25's tree through flat timing and the
+  clock-layer report; if it holds, put the trim fix in the flow and run
+  ``make signoff`` from an empty folder, then the release runs. The 3
+  off-layer trunks of r24 came from the eco's clock-buffer sizing above
+  buffers that the global-route stage had sized once; x25's eco sized
+  none.
