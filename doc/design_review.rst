@@ -237,7 +237,9 @@ misread, and each fix is a step of the flow or a check in it.
        router. The eco stage now records the trunks' wiring before that
        round and puts it back on a trunk left unwired whose pins and cells
        stayed in place (a9bcecb); the stage then kept all 1,171 trunks.
-       The put-back has not yet been through sign-off's DRC at the top.
+       On r24's trial x24, whose top layout has the five put-back trunks,
+       sign-off's DRC found only the ``metal1_pin_Offgrid`` markers that
+       r23's trial A also had.
    * - C2
      - The router reads a fixed net's paths at the layer's default width,
        ignoring the trunk rule, so it checks other nets' wires against half
@@ -302,7 +304,12 @@ misread, and each fix is a step of the flow or a check in it.
        top built on the trunk flow's partition, the eco's sizing again
        changed 5 trunks, above delay buffers that the global-route stage
        had already sized once, and 3 of them came out partly off the clock
-       layers (3 of 1,206).
+       layers (3 of 1,206). On r24's trial x25 the eco's trim took a
+       balancing buffer out and the trunk above it gained its loads at the
+       same pin count, so the eco did not count it as changed and its route
+       wrote it back as ROUTED; the stage now also counts nets whose pins
+       changed at the same count (919033a). The full global route for that
+       trunk then stopped inside OpenROAD; not yet resolved.
    * - C5
      - An antenna repair after the trunk step adds a diode that no route can
        wire to a fixed trunk, and a layer jumper changes only the guides.

@@ -1018,7 +1018,10 @@ in r20). The stages therefore run in this order:
    cell. At the top, the eco stage's clock edits (trims, hub delays, resized
    clock buffers) change a few trunks: 17 in r22 and in r23's trial A, all
    by resized clock buffers, and 2 in r23's trial C, where the global-route
-   stage sizes those buffers before the trunk stage. Those lose their wiring,
+   stage sizes those buffers before the trunk stage. A trunk counts as
+   changed when a cell on it moved or was resized, or when its pins
+   changed, also at the same pin count, as when a trimmed buffer's loads
+   join the trunk above it. Those lose their wiring,
    get clock-layer guides from a full global route in which every other net
    keeps its guides, are routed with the eco's other nets and are fixed
    again. The mending rounds leave fixed trunks alone,
