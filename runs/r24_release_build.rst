@@ -88,8 +88,9 @@ for the line-buffer capture registers' data nets, beside those trunks; the
 trunks' own cells and pins did not move. With the wiring recorded before the
 round's edits, the five got their recorded wiring back after the round's
 routes, and every later save found all 1,171 trunks as recorded. The
-put-back's message says "torn up by the router"; in this case the global
-route took the wiring off.
+put-back's message in these runs says "torn up by the router"; here the
+global route took the wiring off, and the message and comment say so since
+cb2d2fe's successor.
 
 Top: the final layout misses
 ----------------------------

@@ -94,13 +94,14 @@ proc mend_clock_ports {block drc_report} {
   }
 }
 
-# Put back the wiring of fixed trunks that a route tore up
+# Put back the wiring of fixed trunks that a step left unwired
 # The router's near-violation rip-up clears the nets beside a violation
 # marker without asking whether they are fixed, and it writes no fixed net
-# back, so such a trunk comes out of the route unwired (finding C1). In r24
-# the eco stage's late round lost five line-buffer capture trunks so, in the
-# route of its first antenna round, and the trunk check stopped the stage.
-# Each route after the trunk step is therefore preceded by a record of the
+# back, so such a trunk can come out of a route unwired (finding C1). In r24
+# the eco stage's late round lost five line-buffer capture trunks in its
+# incremental global route, before its route, and the trunk check stopped
+# the stage; the late round therefore records the wiring before its edits.
+# Each route after the trunk step is also preceded by a record of the
 # fixed trunks' wiring and pins (record_trunk_wiring), and each trunk that
 # the route left with no wire at all, on the same pins, gets its recorded
 # wiring back as FIXED, provided that its pins and their cells' places and
@@ -125,7 +126,7 @@ proc put_back_torn_trunks {block saved} {
     encode_steps [odb::dbWire_create $net] $steps FIXED
     lappend put_back $name
   }
-  puts "$::routing_stage: wiring of [llength $put_back] trunks torn up by the router put back: $put_back"
+  puts "$::routing_stage: wiring of [llength $put_back] trunks left unwired put back: $put_back"
   return $put_back
 }
 # Print the recorded trunks that have no wiring at a point of a stage
