@@ -90,7 +90,7 @@ round's edits, the five got their recorded wiring back after the round's
 routes, and every later save found all 1,171 trunks as recorded. The
 put-back's message in these runs says "torn up by the router"; here the
 global route took the wiring off, and the message and comment say so since
-cb2d2fe's successor.
+67b69a9.
 
 Top: the final layout misses
 ----------------------------
