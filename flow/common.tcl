@@ -409,8 +409,11 @@ proc add_cell_nets {nets insts} {
 }
 
 # Find the nets of the edited cells
-# A cell is edited when it is new, moved or resized since the record. A net
-# whose pin count changed is taken too.
+# A cell is edited when it is new, moved or resized since the record. A
+# signal net whose pin count changed is taken too. Supply nets are left out,
+# as add_cell_nets leaves them: a cell taken out (the top eco's clock trim)
+# changes their pin count, and trial x25 of r24 so listed VDD and VSS among
+# the nets to route again.
 proc touched_nets {placed pins} {
   set block [ord::get_db_block]
   set changed {}
@@ -424,7 +427,7 @@ proc touched_nets {placed pins} {
   set touched [add_cell_nets {} $changed]
   foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $pins $name] && [dict get $pins $name] != [llength [$net getITerms]]} {
+    if {![$net isSpecial] && [dict exists $pins $name] && [dict get $pins $name] != [llength [$net getITerms]]} {
       dict set touched $name $net
     }
   }

@@ -195,6 +195,67 @@ foreach pair $pairs {
 set head_pin partition_clock_head/A
 estimate_parasitics -placement
 
+# Take the clock gates whose registers lie outside their fence to their trees
+# A clock gate is a member of its unit's fence, but the registers that it
+# clocks need not be. In r24 and trial x25 the level control's gates
+# (u_active_gate, u_shadow_gate) stood on the west units' fence's east edge
+# (x 883 um) while the configuration registers that they clock (cfg_bias_x,
+# cfg_bias_y, cfg_lines, level_tiles, status) and the builder's root buffer
+# of their tree lay 570 um to the east, and the buffer beside the gate was
+# legalized out of the fence beside the tree instead. The clock then crossed
+# that distance twice (to the gate and back, with two slew buffers on the
+# way back): 1.24 ns from the hub's leaf buffer to the gated tree's root, and
+# those registers were the latest sinks of the top, 4.23 to 4.34 ns on x25's
+# routed parasitics against the trim's limit of 4.06 ns, so that they set
+# the top's skew. Such a gate leaves its fence for the mean place of the
+# loads of its gated clock; only its enable then crosses the distance.
+proc free_clock_gates {block} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set gclk [$inst findITerm GCLK]
+    set group [$inst getGroup]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL" || $group eq "NULL" || [$group getRegion] eq "NULL"} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[$gclk getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      continue
+    }
+    set x [expr {int($sum_x / $loads)}]
+    set y [expr {int($sum_y / $loads)}]
+    set inside 0
+    foreach box [[$group getRegion] getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    $group removeInst $inst
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+    puts [format "cts: clock gate %s moved out of fence %s from (%.1f, %.1f) to (%.1f, %.1f) um, beside its %d loads" \
+      [$inst getName] [[$group getRegion] getName] [expr {double($old_x) / $::dbu}] [expr {double($old_y) / $::dbu}] \
+      [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] $loads]
+  }
+  puts "cts: $moved clock gates moved out of their fences"
+  return $moved
+}
+free_clock_gates $block
+
 # Buffer the clock gates (see the clock balancing procedures), then balance
 # the gated branches and the strips within each hub, then the hubs
 buffer_clock_gates

@@ -308,9 +308,13 @@ proc reroute_violating_nets {block drc_report limit save_each_round} {
 # balancing buffer out, its loads joined the trunk above it with the same
 # number of pins, and the trunk kept wiring to the removed buffer's pin
 # until the route wrote it again as ROUTED, which the trunk check stopped.
+# Supply nets are left out (see touched_nets).
 proc record_pin_sets {} {
   set sets {}
   foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
     dict set sets [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
   }
   return $sets
