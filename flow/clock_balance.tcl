@@ -386,17 +386,8 @@ proc clk_arrivals {pins corner} {
 # taken out only when every sink below it, less a stage, stays at or above
 # the floor, and a sink below it that the latencies do not name (a partition
 # or another clock's pin) keeps it. A net whose sinks all arrive under the
-# floor gets a buffer stage in front of its own driver, beside the driver,
-# so that the net keeps its driver and shape. (Until r24 the stage went in
-# front of the sinks, at the first sink's place: r24's top tree stage so
-# delayed 107 nets, and one such net, clock_delay33964, then ran from
-# tile_credit[0] and pw_valid[2] near (874, 1400) um to the south port
-# registers near (1270, 400) um from one sg13g2_buf_2 at one end, 1.14 ns of
-# clock slew, which the stage's hold repair answered with 829 delay cells.
-# With the stage at the driver, trial x25 read 0.502 ns of worst clock slew
-# at the tree stage and 791 hold cells.) A net whose driver has no A input
-# (a clock gate or a port) keeps the stage in front of its sinks. Latencies
-# are at the given
+# floor gets a buffer stage beside its driver, in front of those sinks (see
+# below for why there). Latencies are at the given
 # corner; sinks of the cells named in skip are left out. On a routed layout
 # (parasitics other than placement) the parasitics read stand, so the trim
 # makes one pass and raises no net, since a net emptied of its sinks would
@@ -418,23 +409,8 @@ proc balance_buffer_above {sink} {
 # Earliest latency among the sinks below a buffer; -1 if a sink has none
 # Buffers, clock gates and inverters are passed through.
 proc earliest_below {inst latency} {
-  return [lindex [sinks_below $inst $latency] 0]
-}
-
-# Earliest and latest latency among the sinks below a clock cell (its output
-# X, GCLK or Y), and the sinks; {-1 -1 {}} if a sink has none
-proc sinks_below {inst latency} {
   set earliest 1e9
-  set latest -1e9
-  set sinks {}
-  set nets {}
-  foreach name {X GCLK Y} {
-    set output [$inst findITerm $name]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend nets [$output getNet]
-      break
-    }
-  }
+  set nets [list [[$inst findITerm X] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -461,14 +437,12 @@ proc sinks_below {inst latency} {
         continue
       }
       if {![dict exists $latency $iterm]} {
-        return {-1 -1 {}}
+        return -1
       }
       set earliest [expr {min($earliest, [dict get $latency $iterm])}]
-      set latest [expr {max($latest, [dict get $latency $iterm])}]
-      lappend sinks $iterm
     }
   }
-  return [list $earliest $latest $sinks]
+  return $earliest
 }
 
 # Take one buffer out, its loads joining its input net
@@ -533,7 +507,7 @@ proc trim_late_branches {corner skip limit floor {stage_delay 0.15} {parasitics 
     }
     incr total_removed $removed
 
-    # A net whose sinks all arrive under the floor gets one sg13g2_buf_2 in
+    # A net whose sinks all arrive under the floor gets one buffer stage in
     # front of them, where that keeps them under the limit. This waits for a
     # pass that takes nothing out: the resizer's parasitics stop with EST-0104
     # when buffers are inserted after others were destroyed without a new
@@ -548,49 +522,38 @@ proc trim_late_branches {corner skip limit floor {stage_delay 0.15} {parasitics 
       dict lappend net_sinks $net $sink
     }
     set raised 0
-    set delayed_sinks {}
     dict for {net value} $net_latest {
       if {$removed || $parasitics ne "placement" || $value >= $floor || $value + 0.17 > $limit} {
         continue
       }
       set sinks [dict get $net_sinks $net]
+      set pins [lmap sink $sinks {get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"}]
       set driver [$net getFirstOutput]
-      set driver_input [expr {$driver eq "NULL" ? "NULL" : [[$driver getInst] findITerm A]}]
-      if {$driver_input ne "NULL" && [$driver_input getNet] ne "NULL"} {
-        # Delay the net's own driver, beside it, so that the net keeps its
-        # driver and shape. The stage then delays every sink below the
-        # driver, on the nets of the buffers that the net drives too, so all
-        # of them must stay under the limit and arrive under the floor: in
-        # the first trial of this (r25 trial x26) a raised net drove the
-        # slew buffers of another leaf net, whose four registers (pw_open[2]
-        # and [3], part_pt_valid[2] and [3]) rose from 4.00 to 4.22 ns over
-        # the limit of 4.06 ns.
-        # A sink that a stage of this pass already delays is not delayed
-        # twice.
-        lassign [sinks_below [$driver getInst] $latency] below_earliest below_latest below_sinks
-        if {$below_earliest < 0 || $below_latest >= $floor || $below_latest + 0.17 > $limit} {
-          continue
-        }
-        set twice 0
-        foreach sink $below_sinks {
-          if {[dict exists $delayed_sinks $sink]} {
-            set twice 1
-            break
-          }
-        }
-        if {$twice} {
-          continue
-        }
-        foreach sink $below_sinks {
-          dict set delayed_sinks $sink 1
-        }
+      if {$driver ne "NULL"} {
+        # The stage stands beside the net's driver and drives the net's
+        # registers, so that their wire keeps its shape, and is a copy of
+        # the driver's buffer cell (sg13g2_buf_4 behind a clock gate or an
+        # inverter), so that the wire keeps its drive. Until r24 an
+        # sg13g2_buf_2 stood at the first sink: r24's top tree stage so
+        # delayed 107 nets, and one, clock_delay33964, then ran from
+        # tile_credit[0] and pw_valid[2] near (874, 1400) um to the south
+        # port registers near (1270, 400) um from that one end, 1.14 ns of
+        # clock slew, which the stage's hold repair answered with 829 delay
+        # cells. Trial x25 put the stage in front of the driver's input
+        # (r24 record), which delays the buffers that the net drives too:
+        # in trial x26 that took four registers of another net (pw_open[2]
+        # and [3], part_pt_valid[2] and [3]) from 4.00 to 4.22 ns, over the
+        # limit of 4.06 ns.
         set box [$driver getBBox]
-        set pins [get_pins "[[$driver getInst] getName]/A"]
+        set cell [[[$driver getInst] getMaster] getName]
+        if {![string match "sg13g2_buf_*" $cell]} {
+          set cell sg13g2_buf_4
+        }
       } else {
         set box [[lindex $sinks 0] getBBox]
-        set pins [lmap sink $sinks {get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"}]
+        set cell sg13g2_buf_2
       }
-      delay_pins $pins 1 sg13g2_buf_2 [list [expr {double([$box xCenter]) / $::dbu}] [expr {double([$box yCenter]) / $::dbu}]]
+      delay_pins $pins 1 $cell [list [expr {double([$box xCenter]) / $::dbu}] [expr {double([$box yCenter]) / $::dbu}]]
       incr raised
     }
     puts [format "clock balance: trim pass %d, limit %.3f ns, floor %.3f ns, latest sink %.3f ns, %d sinks over, %d buffers taken out, %d kept on fixed trunks, %d early nets delayed" \
