@@ -572,6 +572,12 @@ remove_wiring $late_touched
 global_route -end_incremental
 global_connect
 report_unwired_trunks $block $late_wiring "after the late round's global route"
+# Put the unwired trunks' wiring back before the late route, so that the
+# router routes the round's nets around it. Put back only after the route,
+# as until r24, a trunk's via stack below Metal4 was not held meanwhile, and
+# in r25's trial x27 sign-off found a Metal3 short between the put-back
+# trunk clock_delay33154 and a signal net of that route (net32312).
+put_back_torn_trunks $block $late_wiring
 puts "eco: late round, [llength $late_cells] new or resized cells, [dict size $late_touched] nets to route again"
 if {[dict size $late_touched] > 0} {
   check_placement -verbose
@@ -579,6 +585,9 @@ if {[dict size $late_touched] > 0} {
   report_unwired_trunks $block $late_wiring "after the late route"
   antenna_rounds 2 $drc_report 8 "eco: %d nets over the antenna rule after the late route %d"
   report_unwired_trunks $block $late_wiring "after the late antenna rounds"
+  # A trunk that the late route or its antenna rounds left unwired gets its
+  # wiring back too; the count here should be 0, and the reroute stage's
+  # router does not see the via stacks of any that it is not
   put_back_torn_trunks $block $late_wiring
   mend_clock_ports $block $drc_report
   save_and_extract eco
