@@ -239,7 +239,13 @@ misread, and each fix is a step of the flow or a check in it.
        stayed in place (a9bcecb); the stage then kept all 1,171 trunks.
        On r24's trial x24, whose top layout has the five put-back trunks,
        sign-off's DRC found only the ``metal1_pin_Offgrid`` markers that
-       r23's trial A also had.
+       r23's trial A also had; those lie in the kit's SRAM cells inside the
+       partition, which sign-off checks as a black box once the
+       partition's own sign-off is in the folder (r25 trial x27, where DRC
+       passed). On x27 the late round put two trunks back after its route,
+       which had wired a signal net through one trunk's via stack: sign-off
+       found a Metal3 short there (routing and LVS). The round now puts the
+       wiring back before its route (6d7e011).
    * - C2
      - The router reads a fixed net's paths at the layer's default width,
        ignoring the trunk rule, so it checks other nets' wires against half
@@ -309,7 +315,13 @@ misread, and each fix is a step of the flow or a check in it.
        same pin count, so the eco did not count it as changed and its route
        wrote it back as ROUTED; the stage now also counts nets whose pins
        changed at the same count (919033a). The full global route for that
-       trunk then stopped inside OpenROAD; not yet resolved.
+       trunk then stopped inside OpenROAD; the same route passed on the
+       saved database in a session of its own, and the cause was not found
+       (r25). On a routed layout the trim now keeps every buffer whose
+       input net is a fixed trunk (8554683). On r25's trial x27 the eco
+       changed 2 trunks (a hub leaf's delay), took none out and sized no
+       clock buffer, and the final layout has 0 of 1,224 trunks off the
+       clock layers.
    * - C5
      - An antenna repair after the trunk step adds a diode that no route can
        wire to a fixed trunk, and a layer jumper changes only the guides.
@@ -323,7 +335,13 @@ misread, and each fix is a step of the flow or a check in it.
        found over the rule (2 in the partition, 5 at the top), which the
        antenna rounds now put back (r22). A handed-on trunk whose diode was
        taken out and which was then fixed over the rule crashed the eco
-       stage's repair; such trunks now keep their diodes (r22).
+       stage's repair; such trunks now keep their diodes (r22). On r25's
+       trial x27 the top's routing stage fixed a handed-on trunk
+       (``clknet_leaf_4_clock_hub_west_net``) that its two antenna rounds
+       had left at a ratio of 497.71, every later diode for it was taken
+       off, and sign-off's antenna check failed on it. The top's routing
+       stage now repairs until no trunk that it routed is over the rule,
+       up to three more rounds, and stops otherwise (1b94874).
 
 The other way, in which every stage that edits the clock tree runs before one
 trunk session and one signal session, was not taken. The top's eco stage
@@ -347,5 +365,7 @@ partition's layouts of r22 and r23 (0 of 876), and at the top on r23's trial
 C (0 of 1,035), once the eco's clock-buffer sizing runs before the trunk
 route (see C4). The one-command build of r24 passes it in the partition (0
 of 876, signed off) and fails it at the top (3 of 1,206, see C4), where
-flat setup and skew fail too; no release has been built with the trunk
-step.
+flat setup and skew fail too. On r25's trial x27, a top built by hand from
+r24's placement with the level control's clock gates beside their trees,
+the report passes (0 of 1,224) and so does flat timing (skew 0.401 and
+0.437 ns); no release has been built with the trunk step.

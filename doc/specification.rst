@@ -510,6 +510,22 @@ head ``sg13g2_buf_16`` where the clock comes up the vertical channel drives one
 top's own sink latencies is aligned with the partitions' registers, the
 earlier partition pair gets ``sg13g2_buf_4`` stages of about 0.1 ns each, and
 branches that end later than the partitions' latest register are trimmed.
+The trim also delays each leaf net whose registers all arrive under the
+partitions' earliest register by one stage: a copy of the net's driver cell
+beside the driver, in front of the net's registers only. A stage at the
+first register, as until r24, drove a far-spread net from one end (1.14 ns
+of clock slew at the tree stage of r24, which its hold repair answered with
+delay cells on the path into ``win_tready``); a stage in front of the
+driver's input delays the buffers below the driver too (r25 trial x26).
+
+A clock gate stands in its unit's fence, but the registers that it clocks
+need not. The level control's two gates stood on the west units' fence edge
+while their registers (``cfg_*``, ``level_tiles``, ``status``) lay 570 um
+east, so the clock crossed that distance to the gate and back and those
+registers were the top's latest sinks (4.23 to 4.34 ns on trial x25's
+routed parasitics, against a limit of 4.06 ns). The clock-tree stage takes
+such a gate out of its fence and puts it at the mean place of the loads of
+its gated clock, before it buffers the gates (r25).
 
 The flat timing of run r20 gives these figures at the slow corner, against the
 targets of 0.6 ns of skew and 5.1 ns of insertion delay:
@@ -937,7 +953,11 @@ new one. A stage reruns when the content of its inputs changes.
    * - routing
      - Routes every other net in detail around the fixed trunks, repairs
        antennas, and fixes the trunks that it routed or that the trunk stage
-       handed on.
+       handed on. At the top, up to three more antenna rounds run first
+       while such a trunk is over the rule, and the stage stops if one
+       still is, since a later diode cannot be wired to a fixed trunk (r25's
+       trial x27 fixed one at a ratio of 497.71 and failed sign-off's
+       antenna check).
    * - repair (partition)
      - Repairs slew, load, setup and hold on the extracted parasitics and
        routes the touched nets and the leaf clock nets again. The trunks keep
@@ -1030,11 +1050,15 @@ in r20). The stages therefore run in this order:
    its incremental global route, whose pins and cells had not moved. The
    round therefore records every trunk's wiring before its edits, and each
    trunk that it leaves unwired on the same pins and cell places gets the
-   recorded wiring back, as FIXED, after the round's routes; every route of
-   the eco and reroute stages does the same for the trunks that the route
-   itself leaves unwired. The trunks' Metal4 and Metal5 segments stand as
-   obstructions through those routes, so no signal wire takes their place
-   there; their via stacks below Metal4 are not held.
+   recorded wiring back, as FIXED, right after the round's global route and
+   again after its routes; every route of the eco and reroute stages does
+   the same for the trunks that the route itself leaves unwired. The
+   trunks' Metal4 and Metal5 segments stand as obstructions through those
+   routes, but their via stacks below Metal4 are held only by wiring that
+   is in place before a route: in r25's trial x27 the round put two trunks
+   back after its route only, and sign-off found a Metal3 short between
+   one of them and a net of that route, so the round now puts them back
+   before it.
 
 Extraction orders every wire again and writes it as ROUTED at the layer's
 default width without patches, so each routed stage saves its database first
@@ -1084,8 +1108,13 @@ net is made without parasitics. The stage works in this order:
 
 #. Take one balancing stage off each clock branch whose registers routing
    left later than the partitions' latest register, where every register
-   below the stage stays within 0.45 ns of that limit. The clock-tree stage
-   makes the same trim on placement parasitics.
+   below the stage stays within 0.45 ns of that limit and the stage's input
+   net is not a fixed trunk. The clock-tree stage makes the same trim on
+   placement parasitics. A trunk that lost a buffer here would be routed
+   again among the signal nets, and in r24's trial x25 the full global route
+   for such a trunk stopped inside OpenROAD (``vector::_M_range_check``),
+   though the same route passed on the saved database in a session of its
+   own (r25).
 #. Put an ``sg13g2_buf_4`` in front of each hub leaf buffer whose earliest
    register is more than 0.40 ns under the limit and whose latest stays a
    stage under it. The flat skew reads about a fifth more than the top's own
