@@ -184,3 +184,39 @@ antenna rule before its first extra round and none after it::
     route: 1 trunks over the antenna rule before extra round 1: clknet_leaf_4_clock_hub_west_net
     route: 0 trunks over the antenna rule before extra round 2:
 
+The eco stage (``r25/trial_x28_stages.txt``) made the same clock edits as
+x27's (no buffer trimmed, one hub leaf delayed, two trunks changed, no
+clock buffer sized). Its late round again found ``clock_delay33154`` and
+``clock_delay33155`` unwired after its incremental global route and now
+put their wiring back there, before its route; nothing was left to put
+back after the route. Eco setup +0.076 ns, 0 router violations; finishing
+stage setup +0.014 ns, hold +0.026 ns (fast).
+
+Own checks (``r25/trial_x28_checks.txt``): clock-layer report 0 of 1,224;
+clock slew 0.376 ns at most; floorplan check 15 of 15; flat timing passes
+in both modes at both corners (func: setup +0.093 ns, hold +0.136 ns slow
+and +0.054 ns fast, skew 0.401 ns; shift: skew 0.437 ns; insertion 4.343
+ns at most); top scan shift and the four-state check pass.
+
+Sign-off ``--only`` with the same 21 checks (``r25/trial_x28_signoff.txt``):
+all 21 pass, routing, antenna, DRC and LVS among them (setup +0.214 ns,
+hold +0.091 ns, 194.94 mW); verdict PARTIAL, since the function, logic and
+project checks that ``--only`` left out were not run. Picture of x28's
+final layout: ``ofe_top_r25_trial_routed.png``.
+
+Open after r25
+--------------
+
+- Release 1.1 is not made: no one-command build has run with this flow.
+  The next step is ``make signoff`` from an empty build folder in a fresh
+  clone, then ``signoff run ... --record`` and ``--release`` at both
+  levels, and ``make views``. From r21 and r24 that takes about five hours
+  from the start, so it must start at the beginning of a session.
+- x27 and x28 ran at six to ten threads; the one-command build runs at its
+  own pinned count, so its stages will not repeat these figures exactly.
+- The eco stage still routes any trunk that it changes among the signal
+  nets (two here, which kept to the clock layers); a build whose eco sizes
+  clock buffers may put such trunks partly off the clock layers, as r24's
+  did.
+- The cause of the eco's full global-route stop after a trim (r24's trial
+  x25) is not known; the trim no longer takes buffers off fixed trunks.
