@@ -245,7 +245,9 @@ misread, and each fix is a step of the flow or a check in it.
        passed). On x27 the late round put two trunks back after its route,
        which had wired a signal net through one trunk's via stack: sign-off
        found a Metal3 short there (routing and LVS). The round now puts the
-       wiring back before its route (6d7e011).
+       wiring back before its route (6d7e011); on trial x28 it put the
+       same two trunks back there, and sign-off's routing, DRC and LVS
+       checks passed.
    * - C2
      - The router reads a fixed net's paths at the layer's default width,
        ignoring the trunk rule, so it checks other nets' wires against half
@@ -341,7 +343,9 @@ misread, and each fix is a step of the flow or a check in it.
        had left at a ratio of 497.71, every later diode for it was taken
        off, and sign-off's antenna check failed on it. The top's routing
        stage now repairs until no trunk that it routed is over the rule,
-       up to three more rounds, and stops otherwise (1b94874).
+       up to three more rounds, and stops otherwise (1b94874). On trial
+       x28 the step found that trunk before its first extra round and none
+       after it, and sign-off's antenna check passed.
 
 The other way, in which every stage that edits the clock tree runs before one
 trunk session and one signal session, was not taken. The top's eco stage

@@ -189,8 +189,9 @@ x27's (no buffer trimmed, one hub leaf delayed, two trunks changed, no
 clock buffer sized). Its late round again found ``clock_delay33154`` and
 ``clock_delay33155`` unwired after its incremental global route and now
 put their wiring back there, before its route; nothing was left to put
-back after the route. Eco setup +0.076 ns, 0 router violations; finishing
-stage setup +0.014 ns, hold +0.026 ns (fast).
+back after the route. Eco stage setup +0.063 ns, 0 router violations;
+reroute stage +0.076 ns; finishing stage setup +0.014 ns, hold +0.024 ns
+(fast).
 
 Own checks (``r25/trial_x28_checks.txt``): clock-layer report 0 of 1,224;
 clock slew 0.376 ns at most; floorplan check 15 of 15; flat timing passes
