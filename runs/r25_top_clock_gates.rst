@@ -201,9 +201,13 @@ ns at most); top scan shift and the four-state check pass.
 
 Sign-off ``--only`` with the same 21 checks (``r25/trial_x28_signoff.txt``):
 all 21 pass, routing, antenna, DRC and LVS among them (setup +0.214 ns,
-hold +0.091 ns, 194.94 mW); verdict PARTIAL, since the function, logic and
-project checks that ``--only`` left out were not run. Picture of x28's
-final layout: ``ofe_top_r25_trial_routed.png``.
+hold +0.091 ns, 194.94 mW); verdict PARTIAL. A second ``--only`` run
+with the checks that the first left out (same file): lock, design, size,
+bench, coverage, rtl, gatesim and mutants pass; goals stops with an error,
+since the die figures that it bounds come from the layout checks, which
+that run left out, so the goals were not judged on x28; record was not
+run (a release run records). Picture of x28's final layout:
+``ofe_top_r25_trial_routed.png``.
 
 Open after r25
 --------------
