@@ -225,3 +225,12 @@ Open after r25
   did.
 - The cause of the eco's full global-route stop after a trim (r24's trial
   x25) is not known; the trim no longer takes buffers off fixed trunks.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of f27b98d with an empty home and an empty
+build folder passed (14:25 to 14:43): bench, coverage and mutants at both
+levels, the partition's flow through placement with its floorplan check,
+and the early sign-off of both levels. The later commits change records
+only.
