@@ -210,8 +210,8 @@ pin of both levels (run r20):
      - 23,801
 
 The specification's limits are 5.1 ns of insertion delay and 0.6 ns of skew.
-The insertion delay is met at every corner. The skew at the slow corner is
-over its limit in both modes, which is open. In ``shift`` the ring registers,
+The insertion delay is met at every corner. The skew is met in both modes at
+both corners. In ``shift`` the ring registers,
 clocked through the ring clock multiplexer, are the earliest. The insertion
 delay of ``ring_clk`` in ``func`` is not reported by any run.
 

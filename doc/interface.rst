@@ -241,7 +241,10 @@ configuration of the level. The flags are only checked against that count (see
 
 Inside a level the block can accept a beat in every cycle. It holds
 ``pix_tready`` low while its line buffer has no free place for the next word,
-which happens when the raster runs ahead of the windows. ``pix_tready`` comes
+which happens when the raster runs ahead of the windows. It also falls for a
+few cycles at a time while tiles are cut, because a tile read takes the strip
+that the next word goes to. In the first eight lines of a level this happens
+only in line 7. ``pix_tready`` comes
 straight from a register, and the raster is slower around a level start:
 
 - Between levels, ``pix_tready`` stays low until a beat is presented, and the
@@ -301,6 +304,9 @@ While the block waits for window 0 of a level that is not yet ready,
 ``win_tready`` rises only for a beat that is already presented, so a
 ``win_tuser`` beat is never accepted early. Each discarded beat then takes two
 cycles. Once the level is ready, discarded beats take one cycle each.
+``win_tready`` stays high after an accepted beat and falls after a cycle
+without one, so back-to-back beats take one cycle each and a beat after an idle
+cycle takes two.
 
 Search
 ======
@@ -421,7 +427,7 @@ Level start
 -----------
 
 A level starts when its ``pix_tuser`` beat is accepted. That beat is held
-(``pix_tready`` low) until both of these hold:
+(``pix_tready`` low) until all three of these hold:
 
 - a committed set is pending (STATUS SET_PENDING) and its RUN bit is 1,
 - the previous level is complete, which means that all of its lines have
@@ -488,8 +494,8 @@ reset, so the first beat after a ring reset is byte 0 of a packet.
      - 7:0
      - write data, or read data on the way out
 
-Each beat leaves on ``ring_out_valid`` and ``ring_out_data`` two ``ring_clk``
-cycles after it entered, gaps included. A packet whose node id is ``RING_ID``
+A beat sampled on ``ring_in_`` at a rising edge of ``ring_clk`` is sampled on
+``ring_out_`` at the second rising edge after it, gaps included. A packet whose node id is ``RING_ID``
 and whose DONE bit is 0 is executed. A write updates the register with byte 2,
 and a read replaces byte 2 with the value of the register. The node sets DONE
 in byte 0 as the packet leaves. Byte 0 leaves before the address has arrived, so
@@ -611,7 +617,10 @@ effect, and a request cannot be withdrawn. Writes to STATUS are ignored.
 
 The sticky flags are cleared by a clear request or a core reset. Each STATUS
 bit passes through a separate synchronizer into the ring domain, so two bits
-that change together in the core can appear one ``ring_clk`` cycle apart.
+that change together in the core can appear one ``ring_clk`` cycle apart. A
+read returns each bit as the core held it about one ``ring_clk`` cycle before
+the rising edge at which byte 2 of the read is sampled on ``ring_in_``, and a
+bit that changes near that time can read either way.
 
 TAG_ERR checks the order of the vectors inside the block. It is not set in
 normal operation, including after resets.
@@ -630,13 +639,14 @@ copies the pending set into the active set.
 Writing 1 to COMMIT bit 1 clears the core's sticky flags by the same kind of
 transfer, and COMMIT bit 1 reads 1 until it is acknowledged. Both bits can be
 written at once and then go in one transfer. After a COMMIT bit reads 0 again, a
-STATUS read in a later packet shows the result.
+STATUS read in a later packet shows the result. A clear alone carries no set.
+It changes neither SET_PENDING nor CORE_READY and is not a committed set.
 
 The ring keeps the last set that you committed. A set counts as committed once
 the core has acknowledged its transfer. When the ring sees CORE_READY at 0
 after a set has been committed since the ring's reset, and no transfer is in
-flight, it sends that set again. A commit that is waiting to start goes in
-place of the resend. After a core reset alone, the core thus gets
+flight, it sends that set again. COMMIT bit 0 stays 0 during a resend. A
+commit that is waiting to start goes in place of the resend. After a core reset alone, the core thus gets
 back the last committed set as its pending set, whether or not a level had
 already taken it, and you need not write it again.
 
@@ -711,7 +721,9 @@ After a core reset, ``pix_tready`` and ``win_tready`` follow the rules above
 from the first edge at which the domain acts. Raster and window beats without
 ``pix_tuser`` or ``win_tuser`` are accepted and discarded (DROP). The
 ``pix_tuser`` beat waits until a set is pending, which the ring's resend
-provides when a set has been committed since the ring's reset. The interrupted
+provides when a set has been committed since the ring's reset. The next level
+runs with the last set that you committed, so restart both readers at the level
+of that set. The interrupted
 level does not complete, and its missing vectors are not sent.
 
 While ``test_mode`` is 1, both synchronizers pass their pins straight through.
@@ -774,7 +786,8 @@ Requests that meet
      - The core takes the whole set or nothing, and keeps its sets.
    * - a line buffer strip
      - a raster write and a tile read in one cycle
-     - The read goes, and the write waits one cycle. Not seen at the ports.
+     - The read goes, and the write waits while the cutter reads that strip,
+       so ``pix_tready`` can fall.
    * - a window bank
      - a staged write and a search read in one cycle
      - The read goes, the write waits. Not seen at the ports.

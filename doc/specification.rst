@@ -117,8 +117,9 @@ Top units
        the framing.
    * - ``ofe_line_buf``
      - Holds one band of eight lines in four 512x64 strips, with the in-place
-       addressing described below. It stalls the raster only while the next
-       word's place has not been freed by the cutter.
+       addressing described below. It stalls the raster while the next word's
+       place has not been freed by the cutter, and while the cutter reads the
+       strip that the next word goes to.
    * - ``ofe_tile_cut``
      - Reads the eight words of one column of the band (one per line) and sends
        them as the eight rows of a tile. The words can fall in any strip, so a
@@ -151,7 +152,9 @@ Clock gates, synchronizers and SRAMs are used only through the wrappers
 The top units also make these choices, which the ports do not show:
 
 - A strip read always goes ahead of a raster write in the same cycle, and the
-  write waits one cycle. The cutter keeps four row slots, reads still in flight
+  write waits while reads take its strip. The cutter reads the rows of a tile
+  back to back, so the two-word queue in front of the strips can fill and the
+  raster then stalls too. The cutter keeps four row slots, reads still in flight
   included, and can cut one tile every 10 cycles on its own.
 - ``level_start`` pulses two cycles after the ``pix_tuser`` beat is accepted.
   The active set is copied one cycle after the beat, so ``level_tiles`` and the
@@ -180,7 +183,8 @@ Partition units
        next) and a staging buffer of four window beats. Returns a window credit
        for each freed staging beat and a tile credit for each freed tile
        buffer, and tells the steering ahead of time when the current search
-       will end (``pw_open``).
+       will end (``pw_open``). The rows of a tile may arrive with gaps, and
+       ``pt_last`` marks row 7.
    * - ``ofe_win_bank``
      - Four 64x64 banks with their read and write ports.
    * - ``ofe_sad_ctrl``
@@ -194,7 +198,8 @@ Partition units
      - Keeps the running minimum, its position and its four neighbours' costs,
        and makes the quarter-pixel fit without a divider.
    * - ``ofe_part_out``
-     - Registers the vector with a 4-bit tile tag for the collector.
+     - Registers the vector with a 4-bit tile tag for the collector. ``pv_tag``
+       counts the partition's vectors since its reset, modulo 16.
 
 Line buffer
 ===========

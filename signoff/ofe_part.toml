@@ -23,8 +23,8 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # Port budgets: every partition port meets a register of the top within one
-# cycle, so the partition keeps 4.2 ns of an input cycle and 5.0 ns of an
-# output cycle, and the top's bus bands and channel the rest.
+# cycle, so the top takes 4.2 ns of each input cycle and 5.0 ns of each output
+# cycle, and the partition keeps the rest.
 [[timing.port]]
 name = "*"
 modes = ["func"]
