@@ -41,7 +41,8 @@ endef
 # Constraints of a level in mode $(5), read as the flow reads them: $(3) is
 # the level's environment and $(4) what else the constraints read
 define constraint_views
-CONSTRAINTS_IN_$(1)_$(5) := $(2)/finish.odb $(2)/$(1)_slow_1p08V_125C.spef scripts/views/constraints.tcl $(4)
+CONSTRAINTS_IN_$(1)_$(5) := $(2)/finish.odb $(2)/$(1)_slow_1p08V_125C.spef scripts/views/constraints.tcl \
+  scripts/views/check_modes.tcl $(4)
 
 $(VIEWS_LOG)/$(1)/constraints_$(5).md5: $$(CONSTRAINTS_IN_$(1)_$(5)) FORCE
 	@$$(STAMP) $$@ $$(CONSTRAINTS_IN_$(1)_$(5)) mode=$(5)
@@ -51,6 +52,7 @@ $(VIEWS)/$(1)/$(1)_$(5).sdc $(VIEWS)/$(1)/$(1)_$(5)_clocks.txt &: $(VIEWS_LOG)/$
 	@mkdir -p $(VIEWS)/$(1)
 	@MODE=$(5) LEVEL=$(1) OUT_DIR=$(2) VIEWS_DIR=$(VIEWS)/$(1) $(3) $$(OPENROAD) scripts/views/constraints.tcl \
 	  > $(VIEWS_LOG)/$(1)/constraints_$(5).log 2>&1 || (tail -20 $(VIEWS_LOG)/$(1)/constraints_$(5).log; exit 1)
+	@tclsh scripts/views/check_modes.tcl $(1) $(5) $(VIEWS)/$(1)/$(1)_$(5).sdc || (rm -f $(VIEWS)/$(1)/$(1)_$(5).sdc; exit 1)
 	@cat $(VIEWS)/$(1)/$(1)_$(5)_clocks.txt
 endef
 

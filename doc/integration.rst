@@ -403,7 +403,9 @@ is stamped on the content of its inputs, so it repeats only when they change.
      - ``write_timing_model`` in an OpenROAD session that loads that corner
        alone, with its parasitics, because with several corners loaded every
        view gets the slow delays. The partition's views are the abstract
-       stage's, written the same way.
+       stage's, written the same way. The constraints are read as the flow
+       reads them, with ``scan_en`` free in ``func``, so that the views keep
+       the arcs of the scan ports.
    * - ``<level>.v``
      - ``write_verilog -remove_cells`` with the physical cells removed, and
        without supply connections
@@ -413,8 +415,9 @@ is stamped on the content of its inputs, so it repeats only when they change.
      - copy of the parasitics that the finishing stage extracted at each
        corner
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
-     - the level's constraints, read in that mode at the slow corner as the
-       flow reads them, and written with ``write_sdc``
+     - the level's constraints, read in that mode at the slow corner as
+       sign-off reads them, and written with ``write_sdc``. Each file is
+       checked for the ports that its mode holds by case analysis.
    * - ``<level>_<mode>_clocks.txt``
      - early and late clock arrival at the registers that the port budgets
        count from, with the mean arrival of all registers

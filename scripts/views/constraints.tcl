@@ -20,6 +20,10 @@ set_mode $mode
 define_scene ${mode}_$corner -mode $mode -liberty $qual(liberty,$corner) -spef $corner
 set ::clock_tree_built 1
 set ::ofe_mode $mode
+
+# Clear the flow's free scan enable, which the setup sets for the hold repair,
+# so that the mode's constraints are the ones that sign-off times
+set ::ofe_scan_free 0
 utl::teeStringBegin
 read_sdc -mode $mode constraints/$level.sdc
 set sdc_messages [utl::teeStringEnd]
