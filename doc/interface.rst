@@ -303,9 +303,13 @@ and its vector follow every 66.46 cycles on average (the testbench's
 While the block waits for window 0 of a level that is not yet ready,
 ``win_tready`` rises only for a beat that is already presented, so a
 ``win_tuser`` beat is never accepted early. Each discarded beat then takes two
-cycles. Once the level is ready, discarded beats take one cycle each.
-``win_tready`` stays high after an accepted beat and falls after a cycle
-without one, so back-to-back beats take one cycle each and a beat after an idle
+cycles. The level is ready once tile 0 has been sent to its partition, which
+happens 14 cycles after the raster beat that completes tile 0 (the second beat
+of line 7, column 0) is accepted, and no stall of either stream delays it. A
+``win_tuser`` beat that is already waiting is then accepted two cycles later.
+Once the level is ready, discarded beats take one cycle each. ``win_tready``
+stays high after an accepted beat and falls after a cycle in which no beat is
+presented, so back-to-back beats take one cycle each and a beat after an idle
 cycle takes two.
 
 Search
