@@ -60,7 +60,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 12,
+  "seconds": 17,
   "plusargs": [
    "+test=workload",
    "+test=level_start",
@@ -69,6 +69,7 @@
    "+test=stalls +seed=2",
    "+test=resets",
    "+test=window_resets",
+   "+test=reset_transfer",
    "+test=config",
    "+test=malformed",
    "+test=edges"

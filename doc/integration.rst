@@ -222,7 +222,10 @@ Resets
 active low, asserted asynchronously and released through a two-stage
 synchronizer in their domain. Keep the domain's clock running while you
 release a reset. The domain leaves reset at the second rising edge of its
-clock after the pin rises and acts from the third edge on.
+clock after the pin rises and acts from the third edge on. Hold ``rst_n`` low
+for at least 2 cycles of ``ring_clk``, although it resets the core domain
+alone, so that a configuration transfer cut by the reset gives the core its
+set exactly once after the reset.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +236,7 @@ clock after the pin rises and acts from the third edge on.
      - what it does alone
      - ports until the domain leaves reset
    * - ``rst_n``
-     - 2 cycles of ``clk``
+     - 2 cycles of ``ring_clk``
      - Clears the core domain. A level in progress is dropped, and its
        missing vectors are not sent. The ring keeps the last committed set
        and sends it to the core again, so software need not act.

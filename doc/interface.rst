@@ -704,17 +704,24 @@ SRAM contents are not cleared, because no word is read before it is written.
      - minimum length
      - ports from assertion until the domain leaves reset
    * - ``rst_n``
-     - 2 cycles of ``clk``
+     - 2 cycles of ``ring_clk``
      - ``pix_tready`` and ``win_tready`` low, ``vec_valid`` low
    * - ``ring_rst_n``
      - 2 cycles of ``ring_clk``
      - ``ring_out_valid`` low, beats on ``ring_in_`` ignored
 
 The assertion clears all flip-flops of the domain at once, the synchronizer
-stages included, so the minimum length only has to reach them all with
-margin. The handshake between the domains needs no more. A transfer cut by a
-reset of either side delivers the whole set or nothing, and after a core reset
-the set may arrive twice, which is harmless.
+stages included. For ``ring_rst_n`` the minimum length only has to reach them
+all with margin. ``rst_n`` must also outlast the ring's view of the handshake.
+The ring's acknowledge synchronizer has two stages, so the ring can still act on
+an acknowledge from before the core reset at the second rising edge of
+``ring_clk`` after the reset starts, and it drops its request at that edge. A
+core reset of 2 ``ring_clk`` cycles ends after it, so the core never takes a
+request again that the ring has already counted as done. A transfer or a resend
+that meets a core reset of at least this length gives the core the set exactly
+once after the reset, from that transfer if the ring had not yet seen its
+acknowledge, and otherwise from the resend that follows. A transfer cut by a
+ring reset delivers the whole set or nothing.
 
 After a ring reset, the first beat taken is one present at the third rising
 edge of ``ring_clk`` after ``ring_rst_n`` rises, and it is byte 0 of a packet.
@@ -782,9 +789,10 @@ Requests that meet
      - beats of window j before tile j has been sent
      - The beats wait with ``win_tready`` low.
    * - the ring-to-core transfer
-     - a core reset during the transfer
-     - The set reaches the core whole, from this transfer or from the resend
-       that follows.
+     - a core reset of at least its minimum length during the transfer or a
+       resend
+     - The set reaches the core whole and exactly once after the reset, from
+       this transfer or from the resend that follows.
    * - the ring-to-core transfer
      - a ring reset during the transfer
      - The core takes the whole set or nothing, and keeps its sets.

@@ -1227,6 +1227,14 @@ search still needs the banks.
        the stale beats each time. Every vector after each reset is checked,
        vectors of all four partitions must come between two resets, and a
        whole level runs after the last one.
+   * - ``reset_transfer``
+     - Core resets at the minimum length at every eighth of a ``ring_clk``
+       cycle of a configuration transfer (64 placements from the ring edge
+       that takes byte 2 of the COMMIT write) and of a resend (64 placements
+       after a first reset), with the next level's ``pix_tuser`` beat waiting
+       and nothing committed after. STATUS is read while the level with the
+       set runs and after it, SET_PENDING must then be 0, and no further level
+       may start.
    * - ``config``
      - Level start rules, the commit of whole sets, reads of all registers.
    * - ``malformed``

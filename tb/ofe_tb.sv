@@ -12,6 +12,9 @@ module ofe_tb;
   localparam real RING_PERIOD_NS = 50.0;
   localparam int STATUS_SETTLE_CYCLES = 160;
   localparam real INTERVAL_LIMIT = 68.0;
+  localparam int TRANSFER_PLACEMENTS = 64;
+  localparam int RESEND_PLACEMENTS = 64;
+  localparam int NO_START_CYCLES = 300;
 
   localparam bit [7:0] STATUS_TAG_ERR = 8'h01;
   localparam bit [7:0] STATUS_WIN_FRAME_ERR = 8'h02;
@@ -111,6 +114,7 @@ module ofe_tb;
   int seed = 1;
   int sad_cols = SAD_COLS;
   real period_ns = 8.417;
+  int core_reset_cycles;
   longint watchdog_cycles = 60000;
   ofe_random rng;
   ofe_random drive_rng;
@@ -129,7 +133,9 @@ module ofe_tb;
   bit win_accept = 1'b0;
   int core_hold = 0;
   int core_resets = 0;
+  int levels_cut = 0;
   longint core_reset_cycle = -1000000;
+  realtime clk_rise_time = 0.0;
   bit started = 1'b0;
 
   // ring clock domain
@@ -153,6 +159,9 @@ module ofe_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
   end
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
 
   initial begin
     #(13.7);
@@ -203,8 +212,11 @@ module ofe_tb;
       if (vec_valid)
         fail("vec_valid high while the core is in reset");
       if (!rst_n) begin
-        if (core_hold == 0)
+        if (core_hold == 0) begin
           core_resets++;
+          if (model.busy())
+            levels_cut++;
+        end
         model.core_reset(cycle, ring.committed_any, ring.last_committed);
         core_reset_cycle = cycle;
         core_hold = test_mode ? 0 : 2;
@@ -489,12 +501,25 @@ module ofe_tb;
 
   // Resets, asserted and released a quarter period after a rising edge
 
-  task automatic pulse_core_reset(int cycles);
+  task automatic pulse_core_reset();
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 1'b0;
-    repeat (cycles) @(posedge clk);
+    repeat (core_reset_cycles) @(posedge clk);
     #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Assert the core reset now for exactly the minimum length, at any phase of clk
+  task automatic hold_core_reset();
+    realtime since_rise;
+
+    // Step off a rising edge of clk, where a beat would be taken and reset at once
+    since_rise = $realtime - clk_rise_time;
+    if (since_rise < 0.05 || since_rise > period_ns - 0.05)
+      #0.1;
+    rst_n = 1'b0;
+    #(core_reset_cycles * period_ns);
     rst_n = 1'b1;
   endtask
 
@@ -518,7 +543,7 @@ module ofe_tb;
     started = 1'b1;
     fork
       begin
-        repeat (2) @(posedge clk);
+        repeat (core_reset_cycles) @(posedge clk);
         #(period_ns / 4.0);
         rst_n = 1'b1;
       end
@@ -687,7 +712,7 @@ module ofe_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     started = 1'b1;
-    wait_cycles(8);
+    wait_cycles(core_reset_cycles);
     #(period_ns / 4.0);
     rst_n = 1'b1;
     @(posedge ring_clk);
@@ -877,7 +902,7 @@ module ofe_tb;
     commit(kept);
     run_level(kept, texture, 4.0, 2.0);
     wait_mid_window(rng.range(3, 12));
-    pulse_core_reset(2);
+    pulse_core_reset();
     run_level(kept, texture, -5.0, 1.0);
     wait_idle("level after the core reset");
     check_status(8'hFF, "after the core reset");
@@ -951,7 +976,7 @@ module ofe_tb;
         begin
           wait (commits_executed != commits_before);
           repeat (offset) @(posedge clk);
-          pulse_core_reset(2);
+          pulse_core_reset();
         end
       join
       wait_acknowledge(2'b01, $sformatf("commit with a core reset %0d cycles in", offset));
@@ -1053,7 +1078,7 @@ module ofe_tb;
       // require a vector of every partition since the previous reset
       if (n > 0 && vectors_between < 4)
         fail($sformatf("only %0d vectors between core resets %0d and %0d", vectors_between, n - 1, n));
-      pulse_core_reset(2);
+      pulse_core_reset();
       vectors_before = model.vectors_checked;
     end
 
@@ -1064,6 +1089,150 @@ module ofe_tb;
     if (vectors_between != level_tiles(cfg))
       fail($sformatf("%0d vectors after the last core reset, expected %0d", vectors_between, level_tiles(cfg)));
     check_status(8'hFF, "after the window resets");
+  endtask
+
+  // Levels queued at the raster source, counted by their pix_tuser beats
+  function automatic int raster_levels_queued();
+    int count;
+    count = 0;
+    foreach (pix_queue[n])
+      if (pix_queue[n].user)
+        count++;
+    return count;
+  endfunction
+
+  // Keep three whole levels queued, so that one is left waiting after a reset has cut the next one short
+  task automatic top_up_levels(ofe_config_t cfg, ofe_texture texture);
+    while (raster_levels_queued() < 3)
+      run_level(cfg, texture, real'(rng.range(-16, 16)) / 4.0, real'(rng.range(-8, 8)) / 4.0);
+  endtask
+
+  // Wait until a level started after levels_before is complete and the next pix_tuser beat is presented
+  task automatic wait_level_waiting(int levels_before, string where);
+    longint start;
+    start = cycle;
+    while (!(model.levels_started > levels_before && model.tile_count > 0 &&
+             model.level_vectors == model.tile_count && model.idle() && rst_n && core_hold == 0 &&
+             pix_queue.size() > 0 && pix_queue[0].user && pix_tvalid)) begin
+      @(posedge clk);
+      if (cycle - start > 8000) begin
+        fail($sformatf("%s: no complete level with the next pix_tuser beat waiting after 8000 cycles", where));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Check that the set runs one whole level after the last reset and that nothing is left to start another
+  task automatic finish_placement(int levels_before, int cut_before, string where);
+    longint start;
+    int levels;
+
+    // read STATUS while the level after the reset runs
+    start = cycle;
+    while (!(model.busy() && model.levels_started > levels_before && model.level_start_cycle > core_reset_cycle)) begin
+      @(posedge clk);
+      if (cycle - start > 8000) begin
+        fail($sformatf("%s: no level started after the reset", where));
+        finish_run();
+      end
+    end
+    check_status(8'hFF, {where, ", level running"});
+
+    // read it again with the next pix_tuser beat waiting
+    wait_level_waiting(levels_before, where);
+    check_status(8'hFF, where);
+    expect_no_start(NO_START_CYCLES, where);
+
+    // count one start, and one more for a level that the reset cut short
+    levels = model.levels_started - levels_before;
+    $display("[%0d] %s: %0d levels started, %0d cut short, %0d vectors so far", cycle, where, levels,
+             levels_cut - cut_before, model.vectors_checked);
+    if (levels != 1 + levels_cut - cut_before)
+      fail($sformatf("%s: %0d levels started, expected %0d", where, levels, 1 + levels_cut - cut_before));
+  endtask
+
+  // Core resets at each eighth of a ring cycle of a transfer and of a resend, with the next level waiting
+  task automatic test_reset_transfer();
+    ofe_config_t cfg;
+    ofe_texture texture;
+    real phase_ns;
+    real offset_ns;
+    int levels_before;
+    int cut_before;
+    int commits_before;
+    string where;
+    watchdog_cycles = 400000;
+    start_run();
+    texture = new(rng, 6.0, 40.0);
+
+    // Start 0.1 ns after a ring edge, the worst case, because the ring can then still act on the acknowledge
+    // from before the reset almost two ring cycles later. Each further seed shifts the placements by a quarter
+    // of an eighth.
+    phase_ns = 0.1 + RING_PERIOD_NS / 32.0 * real'((seed + 3) % 4);
+
+    // run a first level and leave the next pix_tuser beat waiting
+    cfg = make_config(4, 8, 2, -1);
+    commit(cfg);
+    top_up_levels(cfg, texture);
+    wait_level_waiting(0, "first level");
+    check_status(8'hFF, "with the next level waiting");
+
+    // reset the core from the ring edge at which the node takes byte 2 of the COMMIT write
+    $display("[%0d] reset transfer: %0d placements after COMMIT, core reset %0d cycles, phase %0.3f ns", cycle,
+             TRANSFER_PLACEMENTS, core_reset_cycles, phase_ns);
+    for (int placement = 0; placement < TRANSFER_PLACEMENTS; placement++) begin
+
+      // write the next set while the pix_tuser beat waits
+      cfg = make_config(4, 8, placement % 9 - 4, placement % 5 - 2, 1'(placement), 1'(placement % 3 != 2));
+      top_up_levels(cfg, texture);
+      for (int address = 0; address < 6; address++)
+        if (ring.registers[address] != config_register(cfg, address))
+          ring_write(address, config_register(cfg, address));
+      wait_level_waiting(model.levels_started - 1, "before the commit");
+
+      // commit it and reset the core at the placement
+      wait_cycles(rng.range(0, 7));
+      offset_ns = real'(placement) * RING_PERIOD_NS / 8.0 + phase_ns;
+      where = $sformatf("transfer placement %0d, core reset %0.3f ns after COMMIT", placement, offset_ns);
+      levels_before = model.levels_started;
+      cut_before = levels_cut;
+      commits_before = commits_executed;
+      fork
+        ring_write(6, 8'h01);
+        begin
+          wait (commits_executed != commits_before);
+          @(posedge ring_clk);
+          #(offset_ns);
+          hold_core_reset();
+        end
+      join
+      wait_acknowledge(2'b01, where);
+      finish_placement(levels_before, cut_before, where);
+    end
+
+    // reset the core again from the ring edge after a first reset, while the ring resends the set
+    $display("[%0d] reset transfer: %0d placements in a resend, core reset %0d cycles, phase %0.3f ns", cycle,
+             RESEND_PLACEMENTS, core_reset_cycles, phase_ns);
+    for (int placement = 0; placement < RESEND_PLACEMENTS; placement++) begin
+
+      // wait for the pix_tuser beat with the last set taken
+      top_up_levels(ring.last_committed, texture);
+      wait_level_waiting(model.levels_started - 1, "before the first reset");
+
+      // reset once to start a resend, then again at the placement
+      wait_cycles(rng.range(0, 7));
+      offset_ns = real'(placement) * RING_PERIOD_NS / 8.0 + phase_ns;
+      where = $sformatf("resend placement %0d, second core reset %0.3f ns after the ring edge that follows the first",
+                        placement, offset_ns);
+      levels_before = model.levels_started;
+      cut_before = levels_cut;
+      pulse_core_reset();
+      @(posedge ring_clk);
+      #(offset_ns);
+      hold_core_reset();
+      finish_placement(levels_before, cut_before, where);
+    end
+    check_status(8'hFF, "at the end");
   endtask
 
   // Register access, set changes between levels and the ring itself
@@ -1380,11 +1549,17 @@ module ofe_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("sad_cols=%d", sad_cols));
+
+    // Hold rst_n for two ring_clk cycles in whole cycles of clk, the stated minimum
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_reset_cycles = int'($ceil(2.0 * RING_PERIOD_NS / period_ns));
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     rng = new(longint'(seed));
     drive_rng = new(longint'(seed) + 64'd1000);
     model = new(sad_cols);
     ring = new();
-    $display("ofe_tb: test %s, seed %0d, SAD_COLS %0d", test_name, seed, sad_cols);
+    $display("ofe_tb: test %s, seed %0d, SAD_COLS %0d, core reset %0d cycles", test_name, seed, sad_cols,
+             core_reset_cycles);
 
     // Run both clocks before the first reset. A reset held from time zero gives the synchronizers
     // no falling edge in a two-state simulator, so registers on gated clocks would miss it.
@@ -1401,6 +1576,7 @@ module ofe_tb;
       "stalls": test_stalls();
       "resets": test_resets();
       "window_resets": test_window_resets();
+      "reset_transfer": test_reset_transfer();
       "config": test_config();
       "malformed": test_malformed();
       "edges": test_edges();
