@@ -22,6 +22,9 @@ if {[catch {open $sdc_file} channel]} {
 set text [read $channel]
 close $channel
 
+# Join continued lines, since write_sdc breaks long exceptions
+set text [string map [list "\\\n" " "] $text]
+
 # Find each held port with its value
 set misses {}
 dict for {port value} [dict get $held $level,$mode] {
