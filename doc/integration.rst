@@ -177,7 +177,7 @@ width and are routed before every other net.
 
 Your clock tree must allow for the block's insertion delay from the ``clk``
 pin. The project's flat timing measures it over every register and SRAM clock
-pin of both levels (run r20):
+pin of both levels (run r26):
 
 .. list-table::
    :header-rows: 1
@@ -189,24 +189,24 @@ pin of both levels (run r20):
      - spread (ns)
      - clock pins
    * - ``func``, slow
-     - 3.917
-     - 4.306
-     - 0.389
+     - 3.912
+     - 4.313
+     - 0.401
      - 23,673
    * - ``func``, fast
-     - 1.616
-     - 1.855
-     - 0.240
+     - 1.632
+     - 1.824
+     - 0.192
      - 23,673
    * - ``shift``, slow
-     - 3.895
-     - 4.342
-     - 0.447
+     - 3.906
+     - 4.343
+     - 0.437
      - 23,801
    * - ``shift``, fast
-     - 1.616
-     - 1.855
-     - 0.240
+     - 1.605
+     - 1.824
+     - 0.219
      - 23,801
 
 The specification's limits are 5.1 ns of insertion delay and 0.6 ns of skew.
@@ -477,9 +477,9 @@ To see the check fail, tighten a group's budget, for example
 ``make views PORT_BUDGET='win_*=4.8'``, which fails ``win_*`` with 4.701 ns
 left outside in r17.
 
-``make views`` ran on the databases of run r20, where it built every view
-of both levels in about four minutes with four threads, and the check gave
-(one scan input is held constant by case analysis):
+``make views`` ran on the databases of run r26, where it built every view
+of both levels in about five minutes with four threads, and the check gave
+(``scan_en`` and ``test_mode`` are held constant by case analysis):
 
 .. list-table::
    :header-rows: 1
@@ -498,75 +498,75 @@ of both levels in about four minutes with four threads, and the check gave
      - ``clk``
      - 259
      - 4.20
-     - 0.512
-     - 4.712
+     - 0.500
+     - 4.700
      - ``win_tvalid``
    * - ``win_*``
      - out
      - ``clk``
      - 1
      - 4.20
-     - 2.568
-     - 6.768
+     - 2.747
+     - 6.947
      - ``win_tready``
    * - ``pix_*``
      - in
      - ``clk``
      - 35
      - 3.40
-     - 0.733
-     - 4.133
+     - 0.523
+     - 3.923
      - ``pix_tvalid``
    * - ``pix_*``
      - out
      - ``clk``
      - 1
      - 3.40
-     - 3.498
-     - 6.898
+     - 3.605
+     - 7.005
      - ``pix_tready``
    * - ``vec_*``
      - out
      - ``clk``
      - 35
      - 3.80
-     - 3.445
-     - 7.245
-     - ``vec_first``
+     - 3.343
+     - 7.143
+     - ``vec_valid``
    * - ``ring_in_*``
      - in
      - ``ring_clk``
      - 9
      - 20.00
-     - 27.749
-     - 47.749
-     - ``ring_in_data[0]``
+     - 27.738
+     - 47.738
+     - ``ring_in_data[7]``
    * - ``ring_out_*``
      - out
      - ``ring_clk``
      - 9
      - 20.00
-     - 28.325
-     - 48.325
-     - ``ring_out_data[3]``
+     - 28.402
+     - 48.402
+     - ``ring_out_data[4]``
    * - other
      - in
      - ``clk``, ``ring_clk``
      - 40
      - 3.40
-     - 1.939
-     - 5.339
+     - 1.914
+     - 5.314
      - ``scan_in[8]``
    * - other
      - out
      - ``clk``
      - 36
      - 3.40
-     - 1.639
-     - 5.039
+     - 1.833
+     - 5.233
      - ``scan_out[10]``
 
-``test_mode`` is held constant in ``func`` and has no timing.
+``scan_en`` and ``test_mode`` are held constant in ``func`` and have no timing.
 
 Qualification scripts
 =====================
@@ -655,32 +655,23 @@ fails on a pin over the specification's 0.5 ns.
      - clock-layer report
      - clock slew, worst at the slow corner
    * - ``ofe_part``
-     - fails in r20, 36 of 876 trunk nets; 0 of 876 on r22's trial layout
-       and on the builds of r23 and r24 (r24's partition is signed off)
-     - 0.181 ns (r20); 0.179 ns (r22 trial, r23 and r24 builds)
+     - passes, 0 of 876 trunk nets off Metal4 and Metal5 (r26); fails on
+       release 1.0's layout, 36 of 876 (r20)
+     - 0.179 ns (r26); 0.181 ns (r20)
    * - ``ofe_top``
-     - fails in r20, 30 of 1,035 trunk nets (worst ``clock_input33136``,
-       994.1 um off the clock layers); 6 of 1,034 on r23's trial A (trunks
-       that the eco stage's clock-buffer sizing changed), 0 of 1,035 on r23's
-       trial C, with that sizing before the trunk route (both on r20's
-       partition); 3 of 1,206 on r24's build (trunks that the eco stage's
-       sizing changed again)
-     - 0.378 ns (r20); 0.385 ns (r23 trial A), 0.361 ns (r23 trial C),
-       0.492 ns (r24)
+     - passes, 0 of 1,224 trunk nets (r26); fails on release 1.0's layout,
+       30 of 1,035 (r20)
+     - 0.376 ns (r26); 0.378 ns (r20)
 
 The flow now routes the trunks alone on Metal4 and Metal5 and fixes their
 wiring, so that no later router session routes them again (see *haapsalu-ofe
 specification*, section "Clock trunks"). Release 1.0 has r20's layouts, on
-which the report fails. The flow with the trunk step has not yet built a
-release: its first one-command build (r24) signed off the partition and
-failed at the top. The router reads a fixed trunk at the default width, so during
-each signal route the fixed trunks also stand as routing obstructions of
-their drawn size; with them the partition of r23 passes sign-off's routing,
-DRC and LVS checks, where r22's trial had 21 and 19 Metal4 and Metal5
-spacing misses between trunks and signal wires. At the top, the trunks that
-the eco stage's clock edits change are routed again among the signal nets:
-6 of them came out partly off the clock layers in r23's trial A, and none
-once the register-clock buffers were sized before the trunk route (trial C).
+which the report fails; no release has been built with the trunk step yet.
+The router reads a fixed trunk at the default width, so during each signal
+route the fixed trunks also stand as routing obstructions of their drawn
+size. At the top, a trunk that the eco stage's clock edits change is routed
+again among the signal nets and can leave the clock layers; in r26 the eco
+stage sized no clock buffer and the report passes.
 
 Partition
 =========
@@ -760,11 +751,11 @@ What was not checked
 
 The following are open, or were not run, at this release:
 
-- The clock-layer report fails at both levels (r20; r21, which ran ``make
-  signoff`` as one command from a clean checkout to its end and built the
-  same layouts, fails on it alone).
+- The clock-layer report fails at both levels on release 1.0's layouts
+  (r20, r21). It passes at both levels on r26's layouts, which are not
+  released.
 - The integrator port check times setup in ``func`` at the slow corner only
-  (r20); hold and ``shift`` at the block's ports rest on the block's
+  (r26); hold and ``shift`` at the block's ports rest on the block's
   sign-off.
 - At the top, sign-off's DRC runs the kit's main rules only, because with the
   extra rules the deck did not end on the top. The partition's DRC includes
