@@ -372,4 +372,6 @@ of 876, signed off) and fails it at the top (3 of 1,206, see C4), where
 flat setup and skew fail too. On r25's trial x27, a top built by hand from
 r24's placement with the level control's clock gates beside their trees,
 the report passes (0 of 1,224) and so does flat timing (skew 0.401 and
-0.437 ns); no release has been built with the trunk step.
+0.437 ns). The build of r26, from an empty folder, repeats both trials stage
+for stage and passes the report at both levels (0 of 876 and 0 of 1,224);
+no release has been built with the trunk step.

@@ -8,10 +8,11 @@ frame-store readers on the west, the tracker on the east, the register ring on
 the north and the test and clock distribution on the south. The block has one
 supply domain and two clocks.
 
-Both levels give SIGNOFF PASS in run r20, and the project's flat timing
+Both levels give SIGNOFF PASS in run r26, and the project's flat timing
 across the hierarchy meets setup, hold, skew and insertion delay in both
-modes. The clock-layer report still fails at both levels, so one hand-off
-item is open (see `What was not checked`_).
+modes. Every own check passes, the clock-layer report included. Release 1.0
+has r20's layouts, on which that report fails (see `What was not
+checked`_).
 
 The port list, formats and behaviour are given in *haapsalu-ofe interface*,
 section "Ports", and the constants such as ``LATENCY`` in section
