@@ -88,13 +88,13 @@ endef
 
 $(eval $(call part_stage,floorplan,$(PART)/synth.v flow/ofe_part/floorplan.tcl))
 $(eval $(call part_stage,pdn,$(PART)/floorplan.odb flow/ofe_part/pdn.tcl))
-$(eval $(call part_stage,place,$(PART)/pdn.odb flow/ofe_part/place.tcl flow/scan_stitch.tcl))
+$(eval $(call part_stage,place,$(PART)/pdn.odb flow/ofe_part/place.tcl flow/scan_stitch.tcl flow/diodes.tcl))
 $(eval $(call part_stage,cts,$(PART)/place.odb flow/ofe_part/cts.tcl flow/ofe_part/timing.tcl flow/clock_balance.tcl))
-$(eval $(call part_stage,global_route,$(PART)/cts.odb flow/ofe_part/global_route.tcl flow/ofe_part/timing.tcl))
+$(eval $(call part_stage,global_route,$(PART)/cts.odb flow/ofe_part/global_route.tcl flow/ofe_part/timing.tcl flow/diodes.tcl))
 $(eval $(call part_stage,trunks,$(PART)/global_route.odb flow/ofe_part/trunks.tcl flow/ofe_part/timing.tcl $(TRUNK_STEPS)))
 $(eval $(call part_stage,route,$(PART)/trunks.odb flow/ofe_part/route.tcl flow/ofe_part/timing.tcl $(TRUNK_STEPS)))
-$(eval $(call part_stage,repair,$(PART)/route.odb flow/ofe_part/repair.tcl flow/ofe_part/timing.tcl $(TRUNK_STEPS)))
-$(eval $(call part_stage,finish,$(PART)/repair.odb flow/ofe_part/finish.tcl flow/ofe_part/timing.tcl $(TRUNK_STEPS) flow/stream.py flow/picture.py))
+$(eval $(call part_stage,repair,$(PART)/route.odb flow/ofe_part/repair.tcl flow/ofe_part/timing.tcl flow/diodes.tcl $(TRUNK_STEPS)))
+$(eval $(call part_stage,finish,$(PART)/repair.odb flow/ofe_part/finish.tcl flow/ofe_part/timing.tcl flow/diodes.tcl $(TRUNK_STEPS) flow/stream.py flow/picture.py))
 
 # The finishing stage also writes the stage report and the GDS
 $(PART)/finish.rpt $(PART)/ofe_part.gds: $(PART)/finish.odb ;
@@ -174,14 +174,14 @@ endef
 
 $(eval $(call top_stage,floorplan,$(TOP)/synth.v flow/ofe_top/floorplan.tcl))
 $(eval $(call top_stage,pdn,$(TOP)/floorplan.odb flow/ofe_top/pdn.tcl))
-$(eval $(call top_stage,place,$(TOP)/pdn.odb flow/ofe_top/place.tcl flow/ofe_top/fences.tcl flow/scan_stitch.tcl))
+$(eval $(call top_stage,place,$(TOP)/pdn.odb flow/ofe_top/place.tcl flow/ofe_top/fences.tcl flow/scan_stitch.tcl flow/diodes.tcl))
 $(eval $(call top_stage,cts,$(TOP)/place.odb flow/ofe_top/cts.tcl flow/ofe_top/fences.tcl flow/clock_balance.tcl flow/ofe_part/timing.tcl $(PART)/finish.rpt))
-$(eval $(call top_stage,global_route,$(TOP)/cts.odb flow/ofe_top/global_route.tcl flow/clock_balance.tcl flow/ofe_top/strips.tcl flow/ofe_top/derates.tcl flow/ofe_top/fences.tcl flow/ofe_part/timing.tcl))
+$(eval $(call top_stage,global_route,$(TOP)/cts.odb flow/ofe_top/global_route.tcl flow/diodes.tcl flow/clock_balance.tcl flow/ofe_top/strips.tcl flow/ofe_top/derates.tcl flow/ofe_top/fences.tcl flow/ofe_part/timing.tcl))
 $(eval $(call top_stage,trunks,$(TOP)/global_route.odb flow/ofe_top/trunks.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl $(TRUNK_STEPS)))
 $(eval $(call top_stage,route,$(TOP)/trunks.odb flow/ofe_top/route.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl $(TRUNK_STEPS)))
-$(eval $(call top_stage,eco,$(TOP)/route.odb flow/ofe_top/eco.tcl flow/ofe_top/routing_checks.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl flow/clock_balance.tcl $(PART)/finish.rpt $(TRUNK_STEPS)))
+$(eval $(call top_stage,eco,$(TOP)/route.odb flow/ofe_top/eco.tcl flow/diodes.tcl flow/ofe_top/routing_checks.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl flow/clock_balance.tcl $(PART)/finish.rpt $(TRUNK_STEPS)))
 $(eval $(call top_stage,reroute,$(TOP)/eco.odb flow/ofe_top/reroute.tcl flow/ofe_top/routing_checks.tcl flow/ofe_top/derates.tcl flow/ofe_part/timing.tcl $(TRUNK_STEPS)))
-$(eval $(call top_stage,finish,$(TOP)/reroute.odb flow/ofe_top/finish.tcl flow/ofe_top/grid_trim.tcl flow/ofe_part/timing.tcl flow/stream.py flow/picture.py $(PART)/ofe_part.gds $(TRUNK_STEPS)))
+$(eval $(call top_stage,finish,$(TOP)/reroute.odb flow/ofe_top/finish.tcl flow/diodes.tcl flow/ofe_top/grid_trim.tcl flow/ofe_part/timing.tcl flow/stream.py flow/picture.py $(PART)/ofe_part.gds $(TRUNK_STEPS)))
 
 .PHONY: top-floorplan top-pdn top-place top-cts top-global-route top-trunks top-route top-eco top-reroute top-finish top top-image floorplan-check floorplan-check-part floorplan-check-top
 top-floorplan: $(TOP)/floorplan.odb

@@ -10,6 +10,10 @@ source flow/trunks.tcl
 # Rename clock-tree instances that share a name with a net
 rename_cells_like_nets
 
+# Write the protected pins and their diodes (see flow/diodes.tcl)
+source flow/diodes.tcl
+report_diodes [ord::get_db_block] $level [file join $out_dir diodes.rpt]
+
 # Check the trunks, then fill the empty sites and write the final database,
 # the DEF and the netlist
 check_trunks [ord::get_db_block] [file join $out_dir route_trunks.txt] finish

@@ -8,30 +8,13 @@ source flow/ofe_part/timing.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Put a diode beside each input pin
+# Put a diode beside each input port and each SRAM input
 # The partition's abstract carries no gate area, so the top's router cannot
-# see the gates behind these pins. The diode protects them whatever the top's
-# wire to the pin.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set core [$block getCoreArea]
-set inset [expr {4 * $dbu}]
-set diodes 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set box [$bterm getBBox]
-  set x [expr {min(max([$box xCenter], [$core xMin] + $inset), [$core xMax] - $inset)}]
-  set y [expr {min(max([$box yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
-  set inst [odb::dbInst_create $block $diode input_diode_$diodes]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect [$bterm getNet]
-  incr diodes
-}
-global_connect
+# see the gates behind the ports, and an SRAM's view gives only part of its
+# own input wire (see flow/diodes.tcl).
+source flow/diodes.tcl
+guard_diodes $block ofe_part
 detailed_placement
-puts "route: $diodes input diodes"
 
 # Put the clock trunks on Metal4 and Metal5 at double width
 # The sinks are the register and bank clock pins.
@@ -64,7 +47,10 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_setup_and_hold
+# A hold buffer at a port or an SRAM pin takes the pin's diode behind it, so
+# the pins get their diodes again before the legalization
 global_route -start_incremental
+guard_diodes $block ofe_part
 detailed_placement
 global_route -end_incremental
 

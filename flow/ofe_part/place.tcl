@@ -3,6 +3,13 @@
 set design_input $::env(OUT_DIR)/pdn.odb
 source flow/setup.tcl
 
+# Lay a fixed diode beside each input port and each SRAM input
+# The rows by the north ports are full after placement (87% within 20 um of
+# the edge at the clock tree stage in a trial without them), so the diodes
+# take their sites first (see flow/diodes.tcl).
+source flow/diodes.tcl
+reserve_diodes [ord::get_db_block] ofe_part
+
 # Place globally, driven by timing
 set density 0.60
 global_placement -timing_driven -routability_driven -density $density
@@ -18,6 +25,8 @@ require_clean_setup
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs
+# buffer_ports moves each port's diode behind the port's new buffer
+guard_diodes [ord::get_db_block] ofe_part
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -431,6 +431,13 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $core_hops] scan hops from the core into the ring delayed: $core_hops"
 lappend scan_hops {*}$core_hops
 
+# Put back the diodes that the edits took from the protected pins
+# A delay cell or buffer inserted at a partition or SRAM pin leaves the pin's
+# diode behind it (see flow/diodes.tcl). The new diodes are legalized and
+# routed with the other new cells.
+source flow/diodes.tcl
+guard_diodes $block ofe_top
+
 # Legalize the new and resized cells only
 lassign [lock_kept_cells $placed] new_cells locked
 puts "eco: [llength $new_cells] new or resized cells" 
@@ -556,6 +563,7 @@ global_route -start_incremental
 set late_resized [size_up_slow_drivers $block $slow_corner]
 set late_split [split_slow_nets $block $slow_corner]
 puts "eco: late round, [dict size $late_resized] drivers sized up and [llength $late_split] nets split with this stage's parasitics"
+guard_diodes $block ofe_top
 lassign [lock_kept_cells $late_before] late_cells late_locked
 if {[llength $late_cells] > 0} {
   detailed_placement

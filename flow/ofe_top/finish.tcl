@@ -16,6 +16,10 @@ source flow/ofe_top/grid_trim.tcl
 set block [ord::get_db_block]
 trim_grid_over_partitions $block
 
+# Write the protected pins and their diodes (see flow/diodes.tcl)
+source flow/diodes.tcl
+report_diodes $block $level [file join $out_dir diodes.rpt]
+
 # Check the trunks, then fill the empty sites and write the final database,
 # the DEF and the netlist
 check_trunks $block [file join $out_dir eco_trunks.txt] finish

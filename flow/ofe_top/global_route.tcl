@@ -154,6 +154,16 @@ estimate_parasitics -global_routing
 repair_setup_and_hold
 legalize_incremental
 
+# Put back the diodes that the repairs took from the protected pins
+# A buffer inserted at a partition or SRAM pin since placement leaves the
+# pin's diode behind it (see flow/diodes.tcl).
+source flow/diodes.tcl
+global_route -start_incremental
+guard_diodes $block ofe_top
+adopt_into_fences $block
+detailed_placement
+global_route -end_incremental
+
 # Repair antennas on the global routes, by diodes only
 # In r13 this step reported 464 violations and cleared them with 554 layer
 # jumpers on the global routes and 33 diodes, yet the detailed router then

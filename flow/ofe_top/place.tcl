@@ -15,6 +15,10 @@ set dbu [$block getDbUnitsPerMicron]
 # registers stood in the bus stages' fences (r12); repair_design buffers it
 # after placement.
 set density 0.60
+# The diodes beside the partitions' and SRAMs' inputs take their sites first
+# (see the guard after legalization below)
+source flow/diodes.tcl
+reserve_diodes $block ofe_top
 set reset_net [get_nets -of_objects [get_pins u_core_reset.u_bypass/X]]
 set_dont_touch $reset_net
 global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
@@ -59,52 +63,17 @@ adopt_into_fences $block
 detailed_placement
 optimize_mirroring
 
-# Guard the partitions' pins against antenna charge
+# Guard the partitions' and SRAMs' pins against antenna charge
 # The partition abstract has no antenna figures, so the router sees neither the
-# gates behind a partition input nor the driver behind a partition output. A
-# diode is placed outside the halo beside each input pin and beside each gate
-# that a partition output drives. The clock pin is left to the clock tree stage.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set halo_gap [expr {round(6.0 * $dbu)}]
-set diodes 0
-foreach part [$block getInsts] {
-  if {[[$part getMaster] getName] ne "ofe_part"} {
-    continue
-  }
-  set box [$part getBBox]
-  foreach iterm [$part getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
-      continue
-    }
-    set spots {}
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      set edges [list \
-        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $halo_gap}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $halo_gap}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $halo_gap}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $halo_gap}]]]
-      lappend spots [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach sink [$net getITerms] {
-        set gate [$sink getInst]
-        if {[$sink isInputSignal] && ![[$gate getMaster] isBlock]} {
-          lappend spots [$gate getLocation]
-        }
-      }
-    }
-    foreach spot $spots {
-      set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
-      [$diode findITerm A] connect $net
-      $diode setLocation {*}$spot
-      $diode setPlacementStatus PLACED
-      incr diodes
-    }
-  }
-}
-puts "place: $diodes diodes at the partitions' pins"
-global_connect
+# gates behind a partition input nor the driver behind a partition output, and
+# an SRAM's view gives only part of its own input wire. A diode is placed
+# outside the halo beside each partition and SRAM input pin and beside each
+# gate that a partition output drives (see flow/diodes.tcl). The clock pins are
+# left to the clock tree stage. The partition and SRAM inputs' diodes were
+# laid before global placement; buffer_ports and the repairs may have moved
+# them behind a new buffer, and the gates that the partitions drive get theirs
+# here.
+guard_diodes $block ofe_top
 
 # Repair again on the legal placement
 # Legalizing moves the buffers that repair put over a partition by up to
