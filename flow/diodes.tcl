@@ -9,9 +9,9 @@
 #     input that a partition output drives;
 #   - both levels: each signal input of an SRAM whose net is neither a clock
 #     net nor driven by a tie cell.
-# The diodes of the ports and of the partitions' and SRAMs' inputs are laid
-# before global placement, fixed on the free sites nearest their pins, so that
-# the placer keeps room for them (reserve_diodes); each carries the pin's name
+# The diodes of the ports and of the partitions' inputs are laid before
+# global placement, fixed on the free sites nearest their pins, so that the
+# placer keeps room for them (reserve_diodes); each carries the pin's name
 # in its property "protects". A repair that inserts a buffer at such a pin
 # moves the diode behind the buffer, so every stage that repairs after the
 # diodes are laid calls guard_diodes before it legalizes: a diode that left
@@ -170,10 +170,13 @@ proc diode_join_fence {block inst} {
   }
 }
 
-# Lay a fixed diode on the free site nearest each pin of a port, a partition
-# input or an SRAM input
+# Lay a fixed diode on the free site nearest each port or partition input
 # Run before global placement: the sites of the rows are free but for cells
-# already placed and hard blockages. A pin whose nearest free site lies
+# already placed and hard blockages. The SRAM inputs get theirs from
+# guard_diodes after the clock tree at the partition and after placement at
+# the top: fixed diodes in the rows along a bank's pins crowded the channel
+# where its input registers stand, and a trial of the partition then placed
+# a leaf clock buffer of those registers across the bank from them. A pin whose nearest free site lies
 # beyond twice the reach gets no reserved diode, and guard_diodes gives it one
 # later. Returns the number of diodes laid.
 proc reserve_diodes {block level} {
@@ -207,7 +210,7 @@ proc reserve_diodes {block level} {
   set unplaced 0
   foreach entry [protected_pins $block $level] {
     lassign $entry kind name net x y
-    if {$kind eq "partition_load"} {
+    if {$kind ni {port partition_input}} {
       continue
     }
     set best {}

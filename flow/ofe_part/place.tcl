@@ -3,10 +3,11 @@
 set design_input $::env(OUT_DIR)/pdn.odb
 source flow/setup.tcl
 
-# Lay a fixed diode beside each input port and each SRAM input
+# Lay a fixed diode beside each input port
 # The rows by the north ports are full after placement (87% within 20 um of
 # the edge at the clock tree stage in a trial without them), so the diodes
-# take their sites first (see flow/diodes.tcl).
+# take their sites first (see flow/diodes.tcl). The SRAM inputs get theirs at
+# the global route stage.
 source flow/diodes.tcl
 reserve_diodes [ord::get_db_block] ofe_part
 

@@ -15,8 +15,8 @@ set dbu [$block getDbUnitsPerMicron]
 # registers stood in the bus stages' fences (r12); repair_design buffers it
 # after placement.
 set density 0.60
-# The diodes beside the partitions' and SRAMs' inputs take their sites first
-# (see the guard after legalization below)
+# The diodes beside the partitions' inputs take their sites first (see the
+# guard after legalization below)
 source flow/diodes.tcl
 reserve_diodes $block ofe_top
 set reset_net [get_nets -of_objects [get_pins u_core_reset.u_bypass/X]]
@@ -69,10 +69,10 @@ optimize_mirroring
 # an SRAM's view gives only part of its own input wire. A diode is placed
 # outside the halo beside each partition and SRAM input pin and beside each
 # gate that a partition output drives (see flow/diodes.tcl). The clock pins are
-# left to the clock tree stage. The partition and SRAM inputs' diodes were
-# laid before global placement; buffer_ports and the repairs may have moved
-# them behind a new buffer, and the gates that the partitions drive get theirs
-# here.
+# left to the clock tree stage. The partition inputs' diodes were laid before
+# global placement, and buffer_ports and the repairs may have moved them
+# behind a new buffer; the SRAM inputs and the gates that the partitions drive
+# get theirs here.
 guard_diodes $block ofe_top
 
 # Repair again on the legal placement
