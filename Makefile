@@ -229,6 +229,26 @@ floorplan-check-final: $(PART)/finish.odb $(TOP)/finish.odb
 	@LEVEL=ofe_part OUT_DIR=$(PART) PLACED_DB=$(PART)/finish.odb $(OPENROAD) scripts/check_floorplan.tcl
 	@LEVEL=ofe_top OUT_DIR=$(TOP) PLACED_DB=$(TOP)/finish.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# Antenna check of each level's GDS, macros included, with drivers and diodes
+# counted from the metal that joins them (see the strict antenna check); the
+# top's run takes over half an hour. Each prints the finishing stage's table of
+# protected pins and their diodes first.
+ANTENNA_THREADS ?= 8
+.PHONY: antenna antenna-part antenna-top antenna-test
+antenna-part: $(PART)/finish.odb
+	@grep -v "^missing \|^near " $(PART)/diodes.rpt
+	python3 scripts/antenna_strict.py $(PART)/ofe_part.gds ofe_part $(PART)/antenna $(ANTENNA_THREADS)
+
+antenna-top: $(TOP)/finish.odb
+	@grep -v "^missing \|^near " $(TOP)/diodes.rpt
+	python3 scripts/antenna_strict.py $(TOP)/ofe_top.gds ofe_top $(TOP)/antenna $(ANTENNA_THREADS)
+
+antenna: antenna-part antenna-top
+
+# The antenna check on drawn layouts that must fail and pass
+antenna-test:
+	sh tests/antenna/run.sh build/antenna_test
+
 clean:
 	rm -rf $(QUAL) $(PART) $(TOP)
 
@@ -248,6 +268,7 @@ signoff: all
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) floorplan-check-final || status=1; \
+	$(MAKE) antenna || status=1; \
 	signoff run signoff/ofe_part.toml || status=1; \
 	signoff run signoff/ofe_top.toml || status=1; \
 	exit $$status
@@ -255,9 +276,9 @@ signoff: all
 # Continuous integration
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-flow ci-early antenna-test
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early antenna-test
 
 ci-function:
 	@echo "ci: bench, coverage and mutants at both levels"

@@ -433,7 +433,7 @@ lappend scan_hops {*}$core_hops
 
 # Put back the diodes that the edits took from the protected pins
 # A delay cell or buffer inserted at a partition or SRAM pin leaves the pin's
-# diode behind it (see flow/diodes.tcl). The new diodes are legalized and
+# diode behind it (see the diode guard). The new diodes are legalized and
 # routed with the other new cells.
 source flow/diodes.tcl
 guard_diodes $block ofe_top

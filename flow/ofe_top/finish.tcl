@@ -16,7 +16,7 @@ source flow/ofe_top/grid_trim.tcl
 set block [ord::get_db_block]
 trim_grid_over_partitions $block
 
-# Write the protected pins and their diodes (see flow/diodes.tcl)
+# Write the protected pins and their diodes (see the diode guard)
 source flow/diodes.tcl
 report_diodes $block $level [file join $out_dir diodes.rpt]
 

@@ -156,7 +156,7 @@ legalize_incremental
 
 # Put back the diodes that the repairs took from the protected pins
 # A buffer inserted at a partition or SRAM pin since placement leaves the
-# pin's diode behind it (see flow/diodes.tcl).
+# pin's diode behind it (see the diode guard).
 source flow/diodes.tcl
 global_route -start_incremental
 guard_diodes $block ofe_top

@@ -68,7 +68,7 @@ optimize_mirroring
 # gates behind a partition input nor the driver behind a partition output, and
 # an SRAM's view gives only part of its own input wire. A diode is placed
 # outside the halo beside each partition and SRAM input pin and beside each
-# gate that a partition output drives (see flow/diodes.tcl). The clock pins are
+# gate that a partition output drives (see the diode guard). The clock pins are
 # left to the clock tree stage. The partition inputs' diodes were laid before
 # global placement, and buffer_ports and the repairs may have moved them
 # behind a new buffer; the SRAM inputs and the gates that the partitions drive
