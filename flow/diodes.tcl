@@ -173,10 +173,10 @@ proc diode_join_fence {block inst} {
 # Lay a fixed diode on the free site nearest each port or partition input
 # Run before global placement: the sites of the rows are free but for cells
 # already placed and hard blockages. The SRAM inputs get theirs from
-# guard_diodes after the clock tree at the partition and after placement at
-# the top: fixed diodes in the rows along a bank's pins crowded the channel
-# where its input registers stand, and a trial of the partition then placed
-# a leaf clock buffer of those registers across the bank from them. A pin whose nearest free site lies
+# guard_diodes after global placement, legalized with the other cells: fixed
+# diodes in the rows along a bank's pins crowded the channel where its input
+# registers stand, and a trial of the partition then placed a leaf clock
+# buffer of those registers across the bank from them. A pin whose nearest free site lies
 # beyond twice the reach gets no reserved diode, and guard_diodes gives it one
 # later. Returns the number of diodes laid.
 proc reserve_diodes {block level} {

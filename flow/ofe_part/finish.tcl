@@ -10,7 +10,7 @@ source flow/trunks.tcl
 # Rename clock-tree instances that share a name with a net
 rename_cells_like_nets
 
-# Write the protected pins and their diodes (see flow/diodes.tcl)
+# Write the protected pins and their diodes (see the diode guard)
 source flow/diodes.tcl
 report_diodes [ord::get_db_block] $level [file join $out_dir diodes.rpt]
 

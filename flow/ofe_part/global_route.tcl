@@ -8,11 +8,11 @@ source flow/ofe_part/timing.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Put a diode beside each SRAM input, and join each port's diode to the
-# port's net again where the clock tree stage's repairs moved it
+# Join each port's and SRAM input's diode to its pin's net again where the
+# clock tree stage's repairs moved it behind a buffer
 # An SRAM's view gives only part of its own input wire, and the partition's
 # abstract carries no gate area, so the top's router cannot see the gates
-# behind the ports (see flow/diodes.tcl).
+# behind the ports (see the diode guard).
 source flow/diodes.tcl
 guard_diodes $block ofe_part
 detailed_placement

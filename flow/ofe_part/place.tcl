@@ -6,8 +6,8 @@ source flow/setup.tcl
 # Lay a fixed diode beside each input port
 # The rows by the north ports are full after placement (87% within 20 um of
 # the edge at the clock tree stage in a trial without them), so the diodes
-# take their sites first (see flow/diodes.tcl). The SRAM inputs get theirs at
-# the global route stage.
+# take their sites first (see the diode guard). The SRAM inputs get theirs
+# after global placement, below.
 source flow/diodes.tcl
 reserve_diodes [ord::get_db_block] ofe_part
 
@@ -26,7 +26,8 @@ require_clean_setup
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -inputs -outputs
-# buffer_ports moves each port's diode behind the port's new buffer
+# buffer_ports moves each port's diode behind the port's new buffer: join the
+# diodes to the ports' nets again, and put a diode beside each SRAM input
 guard_diodes [ord::get_db_block] ofe_part
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

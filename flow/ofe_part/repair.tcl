@@ -155,7 +155,7 @@ puts "repair: $sized buffers sized up on new nets"
 
 # Put back the diodes that the repair took from the protected pins
 # A buffer inserted at a port or an SRAM pin leaves the pin's diode behind it
-# (see flow/diodes.tcl). The new diodes are legalized with the other new cells
+# (see the diode guard). The new diodes are legalized with the other new cells
 # and their nets are routed again with them.
 source flow/diodes.tcl
 guard_diodes $block $level
