@@ -386,11 +386,16 @@ proc record_cells {} {
   return $placed
 }
 
-# Record each net's pin count
-proc record_pin_counts {} {
+# List a net's cell pins by their database ids
+proc net_pins {net} {
+  return [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+
+# Record each net's cell pins
+proc record_net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
-    dict set pins [$net getName] [llength [$net getITerms]]
+    dict set pins [$net getName] [net_pins $net]
   }
   return $pins
 }
@@ -410,7 +415,9 @@ proc add_cell_nets {nets insts} {
 
 # Find the nets of the edited cells
 # A cell is edited when it is new, moved or resized since the record. A
-# signal net whose pin count changed is taken too. Supply nets are left out,
+# signal net whose cell pins changed is taken too: the resizer's pin swap
+# moves a net from one input of a cell to another and leaves the cell's place,
+# its master and the net's pin count as they were. Supply nets are left out,
 # as add_cell_nets leaves them: a cell taken out (the top eco's clock trim)
 # changes their pin count, and trial x25 of r24 so listed VDD and VSS among
 # the nets to route again.
@@ -427,7 +434,7 @@ proc touched_nets {placed pins} {
   set touched [add_cell_nets {} $changed]
   foreach net [$block getNets] {
     set name [$net getName]
-    if {![$net isSpecial] && [dict exists $pins $name] && [dict get $pins $name] != [llength [$net getITerms]]} {
+    if {![$net isSpecial] && [dict exists $pins $name] && [dict get $pins $name] ne [net_pins $net]} {
       dict set touched $name $net
     }
   }

@@ -28,9 +28,9 @@ foreach corner $corners {
   read_spef -corner $corner [file join $out_dir route_$corner.spef]
 }
 
-# Record each cell's place and size, and each net's pin count
+# Record each cell's place and size, and each net's cell pins
 set placed [record_cells]
-set pins [record_pin_counts]
+set pins [record_net_pins]
 
 # Repair slew and load, then setup at the slow corner and hold at both
 # The global router starts only after the repair, since the resizer fails
@@ -115,7 +115,7 @@ set memory_slew_target 0.3
 set sized 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $pins $name] && [dict get $pins $name] == [llength [$net getITerms]]} {
+  if {[dict exists $pins $name] && [dict get $pins $name] eq [net_pins $net]} {
     continue
   }
   if {[$net getSigType] eq "CLOCK" || [$net isSpecial] || [$net getFirstOutput] eq "NULL"} {

@@ -23,9 +23,9 @@ foreach corner $corners {
   read_spef -corner $corner [file join $out_dir route_$corner.spef]
 }
 
-# Record each cell's place and size, and each net's pin count
+# Record each cell's place and size, and each net's cell pins
 set placed [record_cells]
-set pins [record_pin_counts]
+set pins [record_net_pins]
 set pin_sets [record_pin_sets]
 
 # Start the incremental global route ahead of any edit

@@ -315,7 +315,7 @@ proc record_pin_sets {} {
     if {[$net isSpecial]} {
       continue
     }
-    dict set sets [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+    dict set sets [$net getName] [net_pins $net]
   }
   return $sets
 }
@@ -323,7 +323,7 @@ proc nets_with_new_pins {sets} {
   set changed {}
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {[dict exists $sets $name] && [dict get $sets $name] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
+    if {[dict exists $sets $name] && [dict get $sets $name] ne [net_pins $net]} {
       dict set changed $name $net
     }
   }
