@@ -674,6 +674,41 @@ size. At the top, a trunk that the eco stage's clock edits change is routed
 again among the signal nets and can leave the clock layers; in r26 the eco
 stage sized no clock buffer and the report passes.
 
+Antenna check
+=============
+
+The OpenROAD antenna check that the flow repairs against, and sign-off's
+antenna check, read the partitions and SRAMs through their LEF views, which
+hide the gates and wires inside them. The kit's KLayout antenna deck reads
+the whole layout, but it counts a protection diode or a driver's diffusion on
+a net at every metal layer once any layer joins it, so a gate whose diode is
+joined only through a higher metal passes there. ``make antenna-part`` and
+``make antenna-top`` run ``scripts/antenna_strict.py`` on a level's final
+GDS, macros included, with a deck in which a driver or diode counts only from
+the metal that joins it. The script writes that deck at run time from the
+kit's ``antenna.drc`` with three edits, and writes it with its results under
+``build/<level>/antenna``; no kit file is changed or copied into the
+repository:
+
+- the diode flag of the whole net (``area(d) > 0.16 ? 1 : 0``) becomes 0, so
+  the rules for gates without a diode (Ant.b and Ant.d) judge every gate;
+- each layer's ratio function also receives the deck's diode layer as ``d``;
+- each layer's ratio is taken as 0 where the net, as joined up to that
+  layer, holds more than 0.16 um2 of the diode layer.
+
+Each gate is judged once for each rule at its worst layer. A cumulative metal
+ratio over 220, the Ant.b limit of 200 with 10% that may stand, or a
+cumulative via ratio over 22 (Ant.d's 20, likewise) fails; a ratio over the
+limit but within that margin stands and is listed; an item of any other rule
+fails. A missing deck, a deck whose lines to edit have changed, a KLayout run
+that fails or writes no report, and an item without its ratio fail the check
+too. Each target first prints the finishing stage's table of protected pins
+(see *haapsalu-ofe specification*, section "Protection diodes"). The top's
+run takes over half an hour. ``make antenna-test`` draws four small layouts
+and runs the script on them: a gate under a Metal4 plate at a ratio of 251
+fails bare and with a diode joined only through Metal5, and passes with the
+diode joined on Metal1, and a plate at 205 stands. ``make ci`` runs it.
+
 Partition
 =========
 

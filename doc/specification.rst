@@ -940,15 +940,18 @@ new one. A stage reruns when the content of its inputs changes.
    * - power grid
      - Builds the grid described in `Power grid and IR drop`_.
    * - placement
-     - Places globally, stitches the chains by location, repairs the design
-       and legalizes it.
+     - Lays a fixed protection diode beside each input port of the
+       partition and each input of a partition at the top, places globally,
+       stitches the chains by location, repairs the design, gives the SRAM
+       inputs and the other protected pins their diodes and legalizes (see
+       `Protection diodes`_).
    * - clock tree
      - Builds the tree with its trunks on Metal4 and Metal5 at double width,
        buffers the clock gates, and balances the branches and the leaves.
    * - global route
      - Gives the trunks the trunk rule and the clock layers, routes globally,
-       repairs slew, load and timing on the global routes, and repairs
-       antennas. At the top the clock tree's cells are locked through these
+       repairs slew, load and timing on the global routes, joins the
+       protection diodes back to their pins, and repairs antennas. At the top the clock tree's cells are locked through these
        repairs, Metal4 and Metal5 are obstructed over every strip except a
        band along its pins, TopMetal1 is obstructed over each inner strip, and
        the fences are taken down.
@@ -964,9 +967,12 @@ new one. A stage reruns when the content of its inputs changes.
        trial x27 fixed one at a ratio of 497.71 and failed sign-off's
        antenna check).
    * - repair (partition)
-     - Repairs slew, load, setup and hold on the extracted parasitics and
-       routes the touched nets and the leaf clock nets again. The trunks keep
-       their wiring. Before it, each SRAM pin over 0.45 ns of slew or over
+     - Repairs slew, load, setup and hold on the extracted parasitics, joins
+       the protection diodes back to their pins, and routes the touched nets
+       and the leaf clock nets again. A net is touched when a cell on it is
+       new, moved or resized, or when its cell pins changed, as in a pin
+       swap of the setup repair, which keeps the cells and the net's pin
+       count. The trunks keep their wiring. Before it, each SRAM pin over 0.45 ns of slew or over
        its load limit less a tenth on the routing stage's parasitics gets a
        buffer at the pin, since the stage's own route raised two bank data
        pins from 0.46 ns to 0.61 and 0.64 ns, over their 0.595 ns, in r23.
@@ -978,8 +984,8 @@ new one. A stage reruns when the content of its inputs changes.
        session of its own and joins the trunk-rule nets that its route
        leaves in pieces.
    * - finishing
-     - Fills the empty sites, streams the GDS and extracts parasitics at each
-       corner. At the top it first cuts the grid's TopMetal1 straps over the
+     - Writes the report of the protection diodes, fills the empty sites,
+       streams the GDS and extracts parasitics at each corner. At the top it first cuts the grid's TopMetal1 straps over the
        partitions.
    * - abstract (partition)
      - Writes the LEF and one Liberty view for each corner, each corner in an
@@ -1101,6 +1107,50 @@ segments. Before each save, a trunk that the session fixed itself is fixed
 again if its segments, vias and pins are the ones that were fixed; any other
 change stops the stage. In r23's top trial the stage fixed the 17 again at
 each of its three later saves, and no other trunk changed.
+
+Protection diodes
+-----------------
+
+OpenROAD's antenna check sees a block only through its LEF view. The
+partition's abstract carries no antenna figures, so at the top the router
+sees neither the gates behind a partition input nor the driver behind a
+partition output. An SRAM's view gives only part of the SRAM's own input
+wire, so the check reads those pins' ratios too low. The flow therefore puts an ``sg13g2_antennanp`` on the net beside each of these
+pins (``flow/diodes.tcl``):
+
+- in the partition, each signal input port but ``clk``;
+- at the top, each signal input of a partition but its clock, and each cell
+  input that a partition output drives;
+- at both levels, each signal input of an SRAM whose net is neither a clock
+  net nor driven by a tie cell.
+
+A pin's spot is 6 um outside the block's nearest edge, beyond the 5-um halo;
+a port's spot is 4 um inside the core; a gate's spot is the gate's pin. Each
+diode carries the pin's name in its property ``protects``.
+
+#. Before global placement, the placement stage lays the diodes of the ports
+   (partition) or of the partitions' inputs (top), FIRM on the free site
+   nearest each spot, so that the placer keeps the rows by the pins free for
+   them. A pin whose nearest free site lies beyond about 40 um gets its diode from
+   the guard below.
+#. A repair that inserts a buffer at a protected pin leaves the pin's diode
+   on the net behind the buffer. Every stage that inserts cells after the
+   diodes are laid therefore runs the diode guard before it legalizes: a
+   diode that protects the pin and stands within 150 um of its spot joins
+   the pin's net again, and a pin with no diode on its net within 150 um
+   gets a new one at its spot, legalized with the other new cells. The
+   guard runs in the placement stage after the port buffers (partition) or
+   after legalization (top), where it also gives the SRAM inputs and the
+   partitions' loads their diodes; in the global-route stage before the
+   legalization and after the repairs on the global routes; in the
+   partition's repair stage and twice in the top's eco stage.
+#. The finishing stage writes ``diodes.rpt``: for each kind of pin, how many
+   have a diode within 20 um of the spot (beside), within 150 um only
+   (near), or none (missing), with the near and missing pins by name.
+
+The routed layouts are checked for antennas with the diodes and drivers
+counted only from the metal that joins them (see *haapsalu-ofe integration
+notes*, section "Antenna check").
 
 Eco stage
 ---------

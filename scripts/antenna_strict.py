@@ -7,8 +7,8 @@ net at every metal layer once any layer joins it. This script writes a copy
 of that deck, at run time and outside the repository, in which each layer's
 ratio is taken as zero only where the net as joined up to that layer holds
 diffusion over 0.16 um2, and runs it on the whole layout, macros included:
-the three edits of the deck are the ones given in the kit section of
-doc/integration.rst ("Antenna check of the whole layout").
+the three edits of the deck are described in *haapsalu-ofe integration
+notes*, section "Antenna check".
 
 Each reported gate is judged once for each rule: a cumulative metal ratio
 over 220 (the Ant.b limit of 200 with the 10% that may stand) or a
