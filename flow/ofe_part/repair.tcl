@@ -97,7 +97,17 @@ dict for {name pin} $memory_pins {
   incr pin_buffers
 }
 puts "repair: $pin_buffers buffers at memory pins"
-repair_setup_and_hold
+
+# Repair setup with a margin for the route that follows, then hold
+# Every net of a cell that this repair adds, moves or resizes is routed again
+# below, and the repair judges those nets on their old wiring. In r27 the
+# worst path, from pw_valid to u_part_in.head_pointer[2], read -0.053 ns after
+# the routing stage, +0.060 ns after this repair with the flow's 0.05 ns
+# margin, and -0.079 ns once its nets were routed again. Setup is therefore
+# repaired to 0.2 ns here. Pin swaps are left out: a swapped net is routed
+# again too, and the swap is judged on wiring that ran to the other pin.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 10 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
 
 # Size up the buffers on the nets that the repair made
 # The resizer sees no wire on a net that it creates or splits, since only the
