@@ -45,6 +45,68 @@ if {$level eq "ofe_top"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# Size up the driver of each routed net that repair_design leaves over 0.9 ns
+# repair_design finds its violations on the routed parasitics but has no
+# estimate of its own here (EST-0027), and in r27 it left the scan hop from
+# u_sad_array.bank_pixel[227] (an sg13g2_sdfrbpq_1 over five loads) at
+# 1.05 ns, over the 1.0 ns limit, through this stage's route. Each signal
+# net over 0.9 ns at the slow corner gets the next larger drive of its
+# driver's cell until it is under, as far as the library has one; the
+# resized cells' nets are routed again below.
+proc slew_violator_nets {limit} {
+  set_max_transition $limit [current_design]
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set_max_transition 1.0 [current_design]
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return $nets
+}
+set slow_corner [lindex $corners 0]
+set driver_target 0.9
+set drivers_sized 0
+dict for {name net} [slew_violator_nets $driver_target] {
+  if {[$net getSigType] eq "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set cell [[$driver getMaster] getName]
+  set slew [net_slew $net $slow_corner]
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $cell -> base size]} {
+    puts [format "repair: %s at %.3f ns, driven by %s, not sized" $name $slew $cell]
+    continue
+  }
+  set new_slew $slew
+  foreach larger {2 3 4 8 16} {
+    if {$larger > $size && [[ord::get_db] findMaster ${base}_$larger] ne "NULL"} {
+      replace_cell [get_cells [$driver getName]] ${base}_$larger
+      set new_slew [net_slew $net $slow_corner]
+      if {$new_slew <= $driver_target} {
+        break
+      }
+    }
+  }
+  if {[[$driver getMaster] getName] eq $cell} {
+    puts [format "repair: %s at %.3f ns, driven by %s, which has no larger drive" $name $slew $cell]
+    continue
+  }
+  puts [format "repair: %s from %.3f to %.3f ns, %s from %s to %s" $name $slew $new_slew \
+    [$driver getName] $cell [[$driver getMaster] getName]]
+  incr drivers_sized
+}
+puts "repair: $drivers_sized drivers sized up on routed nets"
+
 # Buffer the memory pins that repair_design leaves over their limits
 # An outer bank's read data cross the inner bank on TopMetal1, and some write
 # data reach a bank from across its channel, so repair_design's buffers stand
