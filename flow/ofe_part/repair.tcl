@@ -51,8 +51,9 @@ if {$level eq "ofe_top"} {
 # u_sad_array.bank_pixel[227] (an sg13g2_sdfrbpq_1 over five loads) at
 # 1.05 ns, over the 1.0 ns limit, through this stage's route. Each signal
 # net over 0.9 ns at the slow corner gets the next larger drive of its
-# driver's cell until it is under, as far as the library has one; the
-# resized cells' nets are routed again below.
+# driver's cell until it is under; where the cell has no larger drive, an
+# sg13g2_buf_8 beside the driver takes the net's loads. The changed cells'
+# nets are routed again below.
 proc slew_violator_nets {limit} {
   set_max_transition $limit [current_design]
   utl::teeStringBegin
@@ -98,14 +99,22 @@ dict for {name net} [slew_violator_nets $driver_target] {
     }
   }
   if {[[$driver getMaster] getName] eq $cell} {
-    puts [format "repair: %s at %.3f ns, driven by %s, which has no larger drive" $name $slew $cell]
+    # No larger drive: a buffer beside the driver takes the loads
+    set box [$driver getBBox]
+    set micron [$block getDbUnitsPerMicron]
+    set location [list [expr {double([$box xCenter]) / $micron}] [expr {double([$box yCenter]) / $micron}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [sta::find_pin [[$net getFirstOutput] getName]]]] \
+      -location $location -buffer_name slew_buffer -net_name slew_driver
+    puts [format "repair: %s at %.3f ns, driven by %s, which has no larger drive: buffered beside it" \
+      $name $slew $cell]
+    incr drivers_sized
     continue
   }
   puts [format "repair: %s from %.3f to %.3f ns, %s from %s to %s" $name $slew $new_slew \
     [$driver getName] $cell [[$driver getMaster] getName]]
   incr drivers_sized
 }
-puts "repair: $drivers_sized drivers sized up on routed nets"
+puts "repair: $drivers_sized drivers of routed nets sized up or buffered"
 
 # Buffer the memory pins that repair_design leaves over their limits
 # An outer bank's read data cross the inner bank on TopMetal1, and some write
