@@ -102,7 +102,8 @@ dict for {name net} [slew_violator_nets $driver_target] {
     # No larger drive: a buffer beside the driver takes the loads
     set box [$driver getBBox]
     set micron [$block getDbUnitsPerMicron]
-    set location [list [expr {double([$box xCenter]) / $micron}] [expr {double([$box yCenter]) / $micron}]]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects [sta::find_pin [[$net getFirstOutput] getName]]]] \
       -location $location -buffer_name slew_buffer -net_name slew_driver
     puts [format "repair: %s at %.3f ns, driven by %s, which has no larger drive: buffered beside it" \
