@@ -10,9 +10,12 @@ supply domain and two clocks.
 
 Both levels give SIGNOFF PASS in run r26, and the project's flat timing
 across the hierarchy meets setup, hold, skew and insertion delay in both
-modes. Every own check passes, the clock-layer report included. Release 1.0
-has r20's layouts, on which that report fails (see `What was not
-checked`_).
+modes. Every own check passes, the clock-layer report included. r26's top
+GDS, however, breaks the antenna rule when a driver or diode counts only
+from the metal that joins it (see `Antenna check`_). The flow with
+protection diodes beside the blocks' pins (run r27) has no signed-off
+layout yet. Release 1.0 has r20's layouts, on which the clock-layer report
+fails (see `What was not checked`_).
 
 The port list, formats and behaviour are given in *haapsalu-ofe interface*,
 section "Ports", and the constants such as ``LATENCY`` in section
@@ -709,6 +712,21 @@ and runs the script on them: a gate under a Metal4 plate at a ratio of 251
 fails bare and with a diode joined only through Metal5, and passes with the
 diode joined on Metal1, and a plate at 205 stands. ``make ci`` runs it.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - level
+     - result
+   * - ``ofe_part``
+     - passes (r27): 0 gates failing; 2 gates inside bank 3's SRAM stand at
+       211.6 on Metal5. Every port and SRAM input has its diode, 20 SRAM
+       inputs' within 150 um rather than 20 um.
+   * - ``ofe_top``
+     - not run on a layout with the diodes: r27's top stopped at its
+       routing stage. r26's top GDS, without them, was reported at 242 on
+       Metal4 for ``u_part2/pw_data[108]`` (net ``net30998``).
+
 Partition
 =========
 
@@ -786,6 +804,13 @@ What was not checked
 ====================
 
 The following are open, or were not run, at this release:
+
+- The antenna check counted from the joining metal has not passed at the
+  top: r26's top GDS fails it, and r27's top, with the protection diodes,
+  stopped at its routing stage on two fixed clock trunks over OpenROAD's
+  antenna rule (334.12 and 758.03 on Metal4, against 200).
+- r27's partition fails sign-off's clock-slew item at the typical corner
+  (157.94 ps against 150 ps at one register clock pin).
 
 - The clock-layer report fails at both levels on release 1.0's layouts
   (r20, r21). It passes at both levels on r26's layouts, which are not

@@ -1,19 +1,19 @@
 name,figure,value
 ofe_part,bench_latency_cycles,272
 ofe_part,bench_tile_interval_cycles,66.46
-ofe_part,cell_area_um2,725352
+ofe_part,cell_area_um2,723706
 ofe_part,core_area_um2,1.75343e+06
 ofe_part,die_area_um2,1.79479e+06
 ofe_part,die_aspect,1.4936
 ofe_part,excepted_endpoints,0
 ofe_part,exceptions,2
-ofe_part,hold_slack_ns,0.082882
+ofe_part,hold_slack_ns,0.085516
 ofe_part,period_ns,8.417
-ofe_part,power_mw,43.2596
-ofe_part,setup_slack_ns,0.36731
+ofe_part,power_mw,43.6183
+ofe_part,setup_slack_ns,0.248959
 ofe_part,synth_cells,34896
 ofe_part,timed_endpoints,26944
-ofe_part,wire_length_um,2.32374e+06
+ofe_part,wire_length_um,2.33439e+06
 ofe_top,bench_latency_cycles,272
 ofe_top,bench_tile_interval_cycles,66.46
 ofe_top,cell_area_um2,470779
