@@ -146,8 +146,14 @@ and the routing stage's are the same file. In the trunk
 stage's database both nets carry antenna diodes (``ANTENNA_836`` and
 ``ANTENNA_838`` 13 to 15 um from the first gate; ``ANTENNA_837`` and
 ``ANTENNA_839`` 75 to 95 um from the second), and the check still counts
-both over the rule. Why it does was not
-found. In r26 the routing stage needed one extra antenna round for a trunk
+both over the rule. Its required ratio at Metal4 stays 200 for both
+gates, while the diode's diffusion (2.0154 um2 in the cell's LEF) would
+raise it to thousands under the technology LEF's ``ANTENNACUMDIFFAREARATIO``.
+So the check finds no diffusion on the gate's part of the net up to
+Metal4: by this reading the diodes join those gates only through Metal5,
+the fault of the antenna check counted from the joining metal, here among
+the trunks, which are routed on Metal4 and Metal5 alone. The wiring was not
+traced to confirm it. In r26 the routing stage needed one extra antenna round for a trunk
 and then found none over the rule. So the top has no routed
 layout and no GDS in r27, and neither the antenna check of the top nor any
 of the top's own checks or its sign-off ran.
