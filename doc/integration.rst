@@ -723,9 +723,12 @@ diode joined on Metal1, and a plate at 205 stands. ``make ci`` runs it.
        211.6 on Metal5. Every port and SRAM input has its diode, 20 SRAM
        inputs' within 150 um rather than 20 um.
    * - ``ofe_top``
-     - not run on a layout with the diodes: r27's top stopped at its
-       routing stage. r26's top GDS, without them, was reported at 242 on
-       Metal4 for ``u_part2/pw_data[108]`` (net ``net30998``).
+     - r27's top stopped at its routing stage, so the flow as committed
+       has no top GDS with the diodes. On r27's trial x1, a top built with
+       one trunk-stage edit outside the flow, it passes: 0 gates failing,
+       12 standing at 200.1 to 211.6; that layout misses setup. r26's top
+       GDS, without the diodes, was reported at 242 on Metal4 for
+       ``u_part2/pw_data[108]`` (net ``net30998``).
 
 Partition
 =========

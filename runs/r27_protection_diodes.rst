@@ -158,13 +158,47 @@ and then found none over the rule. So the top has no routed
 layout and no GDS in r27, and neither the antenna check of the top nor any
 of the top's own checks or its sign-off ran.
 
+Trial x1, outside the flow
+--------------------------
+
+To see whether the top gets past its routing stage when those two trunks
+are routed with the signals, the trunk stage was run again from r27's
+global-route database with one uncommitted edit of ``flow/trunks.tcl``
+(5943c37 otherwise): after its antenna repair it hands each trunk still over
+the antenna rule to the signal route, as it already does with a trunk left
+in router violations. The stages ran by their scripts at twelve threads in a
+separate folder, trunk stage to finishing, 18:28 to 19:31
+(``r27/trial_x1.txt``).
+
+- The trunk stage handed on four trunks: the two that it hands on in r26
+  and r27 for router violations, and the two over the antenna rule.
+- The routing stage found no trunk over the rule, routed with 0 router
+  violations, and its checks found all 1,084 trunks as recorded.
+- The eco stage left setup at -0.653 ns on the path from
+  ``u_win_steer.credit_full[1]`` to ``win_tready`` (r26: +0.014 ns at the
+  finishing stage), hold +0.001 ns at the fast corner, no slew or load
+  violation; the reroute stage left 0 router violations.
+- Every protected pin has a diode: all 1,396 partition inputs' within 20
+  um; 15 of the 198 gates that the partitions drive and 9 of the 304 SRAM
+  inputs have theirs 20 to 150 um away.
+- Antenna check counted from the joining metal on the trial's GDS, at
+  fourteen threads: 0 gates failing, 12 standing
+  between 200.1 and 211.6 (the highest the two inside bank 3's SRAM, as in
+  the partition's own check), 19:37 to 20:05. With no gate over 220,
+  the fault on ``u_part2/pw_data[108]`` is not there in this layout.
+
+The edit is not in the flow: it changes the partition's trunk stage too,
+and neither level was rebuilt with it, nor was the setup miss at
+``win_tready`` examined.
+
 What was not run or is open
 ---------------------------
 
-- The top's routing stage and every stage after it, the top's antenna check
-  (``make antenna-top``), flat timing, the top's clock, scan, four-state and
-  floorplan checks, and the top's sign-off. The antenna fault on
-  ``u_part2/pw_data[108]`` is therefore not shown to be cleared.
+- In the flow as committed, the top's routing stage and every stage after
+  it, the top's antenna check (``make antenna-top``), flat timing, the top's
+  clock, scan, four-state and floorplan checks, and the top's sign-off. The
+  antenna check passes only on trial x1's top, which misses setup by
+  0.653 ns and had none of the other checks.
 - The partition's sign-off fails its clock-slew item at typical (157.94 ps
   against 150 ps, one pin).
 - ``make antenna-test`` and the rest of ``make ci`` ran through ``.ci/run``
