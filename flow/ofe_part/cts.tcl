@@ -39,10 +39,15 @@ foreach {lower upper} {0 1 2 3} {
 # needs close by, registers included. A trunk can't cross a bank on Metal4 or
 # Metal5, and the mouth has no room for trunks at double width and spacing
 # beside the bank's own wires. With the tree's cells across the inner bank,
-# only leaf nets enter a channel.
+# only leaf nets enter a channel. A moved cell that drives registers in the
+# channel then drives a leaf net of about 100 um, the bank's height and
+# halos: a sg13g2_buf_2 or sg13g2_buf_4 there becomes a sg13g2_buf_8, as the
+# clock gates' buffers across a bank are.
 proc clear_channels {} {
   global block channels
   set moved 0
+  set sized 0
+  set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
   foreach inst [$block getInsts] {
     set output [$inst findITerm X]
     if {$output eq "NULL"} {
@@ -57,10 +62,25 @@ proc clear_channels {} {
       if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
         $inst setLocation $x $logic_edge
         incr moved
+        if {[[$inst getMaster] getName] in {sg13g2_buf_2 sg13g2_buf_4} && [drives_registers [$output getNet]]} {
+          $inst swapMaster $leaf_master
+          incr sized
+        }
       }
     }
   }
-  puts "cts: $moved tree cells moved out of the bank channels"
+  puts "cts: $moved tree cells moved out of the bank channels, $sized of them sized to sg13g2_buf_8 for their registers"
+}
+
+# Tell a clock net that reaches a cell other than the tree's buffers and gates
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst findITerm X] eq "NULL" && [$inst findITerm GCLK] eq "NULL"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Build the tree
