@@ -503,6 +503,9 @@ clusters take at most eight sinks within 60 um, since the Liberty fanout
 limit of 8 holds for clock nets too. The tree's cells are moved out of the
 banks' pin channels to the far side of the inner bank, so only leaf nets
 enter a channel, and the outer bank's clock buffer is a ``sg13g2_buf_8``.
+A moved cell that drives registers in a channel, such as a leaf balancing
+buffer, then drives about 100 um of leaf net across the inner bank, and a
+``sg13g2_buf_2`` or ``sg13g2_buf_4`` there becomes a ``sg13g2_buf_8``.
 The banks share the clock gates' branch and are balanced with the registers.
 
 At the top the clock enters under the vertical channel. Sinks within 600 um of
@@ -957,7 +960,8 @@ new one. A stage reruns when the content of its inputs changes.
        the fences are taken down.
    * - trunks
      - Routes the clock trunks alone, on Metal4 and Metal5 only, repairs their
-       antennas and fixes their wiring (see `Clock trunks`_).
+       antennas, hands those still in violation or over the antenna rule to
+       the signal route and fixes the others' wiring (see `Clock trunks`_).
    * - routing
      - Routes every other net in detail around the fixed trunks, repairs
        antennas, and fixes the trunks that it routed or that the trunk stage
@@ -1032,8 +1036,14 @@ in r20). The stages therefore run in this order:
    still in violation are routed again twice, and a trunk that stays in
    violation loses its wiring and is handed to the signal route (two at the
    top in r22, whose pins stand side by side beside the west hub). The stage
-   repairs the trunks' antennas, once more with the flow's 20% ratio margin,
-   and writes their wiring as FIXED.
+   repairs the trunks' antennas, once more with the flow's 20% ratio margin.
+   A trunk that OpenROAD's antenna check still finds over the rule is handed
+   to the signal route too: with Metal4 and Metal5 alone, the router can
+   join a diode to the trunk from Metal5 only, where it does not count for
+   the gate's Metal4 wire, and no later route can mend a fixed trunk. The
+   stage writes, for each such trunk, which gates and diodes its wiring up
+   to Metal4 joins (``trunks_antenna_joins.txt``). It writes the other
+   trunks' wiring as FIXED.
 #. The routing stage routes every other net in a new session. The router
    reads a FIXED net as fixed and never writes it back. It stops after 10
    iterations and routes again, with the signals, any trunk that its report

@@ -104,13 +104,180 @@ proc route_trunks {block stage iterations rounds round_iterations} {
     detailed_route -output_drc $drc_report -droute_end_iter $round_iterations -verbose 1
   }
   lappend handed {*}[hand_over_trunks $block $drc_report held]
-  check_antennas -report_file [file join $out_dir ${stage}_antennas.rpt]
+
+  # Hand the trunks still over the antenna rule to the signal route
+  # This route has Metal4 and Metal5 only, so a diode that the repair lays
+  # beside a trunk's gate is joined to the trunk by a via stack from one of
+  # those layers. Where the router reaches it from Metal5 alone, the diode
+  # does not count for the gate's Metal4 wire: trace_antenna_joins writes, for
+  # each such trunk, which of its gates and diodes the wiring up to Metal4
+  # joins. A fixed trunk cannot be mended by a later route, so such a trunk
+  # loses its wiring and guides here; the signal route wires it along its
+  # global route with every layer open, its antenna rounds repair it with the
+  # lower layers at hand, and its stage fixes it afterwards.
+  set antenna_report [file join $out_dir ${stage}_antennas.rpt]
+  set over [trunks_over_antenna_rule $block $antenna_report]
+  if {[llength $over] > 0} {
+    file copy -force $antenna_report [file join $out_dir ${stage}_antennas_before_hand_over.rpt]
+    trace_antenna_joins $block $over Metal4 [file join $out_dir ${stage}_antenna_joins.txt]
+    set nets [lmap name $over {$block findNet $name}]
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set held [dict merge $held [keep_guides $nets 1]]
+    lappend handed {*}$over
+    puts "$stage: [llength $over] trunks over the antenna rule handed to the signal route: $over"
+    set over [trunks_over_antenna_rule $block $antenna_report]
+    if {[llength $over] > 0} {
+      error "$stage: trunks still over the antenna rule after the hand-over: $over"
+    }
+  }
   set violations [violations_without $drc_report $handed]
   puts "$stage: $violations router violations on the trunks, [llength $handed] trunks handed to the signal route: $handed"
   set fixed [fix_trunks $block [file join $out_dir trunks.txt] $handed]
   puts "$stage: wiring of $fixed trunk nets fixed"
   put_back_guides $held
   return [list $violations $fixed [llength $handed]]
+}
+
+# List the trunks that OpenROAD's antenna check finds over the rule
+# The check writes its report to the given file.
+proc trunks_over_antenna_rule {block report} {
+  check_antennas -report_file $report
+  set nets {}
+  set net ""
+  foreach line [split [read_file $report] \n] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      set net $name
+    } elseif {[string match "*VIOLATED*" $line] && $net ne ""} {
+      set candidate [$block findNet $net]
+      if {$candidate eq "NULL"} {
+        set candidate [$block findNet [string map {\\ {}} $net]]
+      }
+      if {$candidate eq "NULL"} {
+        error "trunks: the antenna report names a net not in the block: $net"
+      }
+      if {[is_trunk $candidate] && [$candidate getName] ni $nets} {
+        lappend nets [$candidate getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# Find an item's group in trace_antenna_joins
+proc trace_root {array_name i} {
+  upvar $array_name parent
+  while {$parent($i) != $i} {
+    set parent($i) $parent($parent($i))
+    set i $parent($i)
+  }
+  return $i
+}
+
+# Write which cell pins of each net the wiring up to a layer joins
+# The net's wire shapes on that layer and below, the vias between them and
+# the cell pins' shapes are grouped where they touch on a common layer. Each
+# group is written with the pins in it, the diodes' pins marked, so that a
+# gate whose group holds no diode shows a diode joined to it only through a
+# higher layer. Returns the number of gates without a diode in their group
+# on a net that has diodes.
+proc trace_antenna_joins {block names top_layer_name path} {
+  set tech [ord::get_db_tech]
+  set top_level [[$tech findLayer $top_layer_name] getRoutingLevel]
+  set channel [open $path w]
+  puts $channel "# Cell pins joined by each net's wiring up to $top_layer_name (written by flow/trunks.tcl)"
+  set lone 0
+  foreach name $names {
+    set net [$block findNet $name]
+    # Items: {layer-levels x0 y0 x1 y1 label}
+    set items {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      set wire_path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $paths begin $wire
+      while {[$paths getNextPath $wire_path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set levels [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+          } else {
+            set levels [list [[$shape getTechLayer] getRoutingLevel]]
+          }
+          if {[tcl::mathfunc::max {*}$levels] > $top_level} {
+            continue
+          }
+          lappend items [list $levels [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] ""]
+        }
+      }
+    }
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set diode [expr {[[$inst getMaster] getName] eq "sg13g2_antennanp"}]
+      incr diodes $diode
+      set kind [expr {$diode ? "diode " : ([$iterm isOutputSignal] ? "driver " : "")}]
+      set box [$iterm getBBox]
+      # A cell's pins lie on Metal1
+      lappend items [list [list 1] [$box xMin] [$box yMin] [$box xMax] [$box yMax] "$kind[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    # Group the items that touch on a common layer
+    set count [llength $items]
+    for {set i 0} {$i < $count} {incr i} {
+      set parent($i) $i
+    }
+    for {set i 0} {$i < $count} {incr i} {
+      lassign [lindex $items $i] levels_a ax0 ay0 ax1 ay1
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $items $j] levels_b bx0 by0 bx1 by1
+        if {$ax1 < $bx0 || $bx1 < $ax0 || $ay1 < $by0 || $by1 < $ay0} {
+          continue
+        }
+        set common 0
+        foreach level $levels_a {
+          if {$level in $levels_b} {
+            set common 1
+          }
+        }
+        if {$common} {
+          set parent([trace_root parent $j]) [trace_root parent $i]
+        }
+      }
+    }
+    set groups {}
+    for {set i 0} {$i < $count} {incr i} {
+      set label [lindex $items $i 5]
+      set root [trace_root parent $i]
+      dict lappend groups $root {}
+      if {$label ne "" && $label ni [dict get $groups $root]} {
+        dict lappend groups $root $label
+      }
+    }
+    puts $channel "net $name: $diodes diodes, [dict size $groups] groups up to $top_layer_name"
+    dict for {root labels} $groups {
+      set labels [lsearch -all -inline -not $labels {}]
+      if {[llength $labels] == 0} {
+        continue
+      }
+      set has_diode [expr {[llength [lsearch -all $labels "diode *"]] > 0}]
+      foreach label $labels {
+        if {![string match "diode *" $label] && ![string match "driver *" $label] && !$has_diode && $diodes > 0} {
+          incr lone
+        }
+      }
+      puts $channel "  group: [join $labels {, }]"
+    }
+    array unset parent
+  }
+  close $channel
+  puts "trunks: $lone gates of [llength $names] nets over the antenna rule have no diode joined up to $top_layer_name ([file tail $path])"
+  return $lone
 }
 
 # List the wired nets that a router's report names

@@ -30,28 +30,6 @@ puts "route: $violations router violations"
 # eco round's diode for it was taken off, and sign-off's antenna check failed
 # on it. Up to three more rounds run while a trunk is over the rule, and the
 # stage stops if one still is.
-proc trunks_over_antenna_rule {block report} {
-  check_antennas -report_file $report
-  set nets {}
-  set net ""
-  foreach line [split [read_file $report] \n] {
-    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-      set net $name
-    } elseif {[string match "*VIOLATED*" $line] && $net ne ""} {
-      set candidate [$block findNet $net]
-      if {$candidate eq "NULL"} {
-        set candidate [$block findNet [string map {\\ {}} $net]]
-      }
-      if {$candidate eq "NULL"} {
-        error "route: the antenna report names a net not in the block: $net"
-      }
-      if {[is_trunk $candidate] && [$candidate getName] ni $nets} {
-        lappend nets [$candidate getName]
-      }
-    }
-  }
-  return $nets
-}
 set antenna_report [file join $out_dir route_antennas.rpt]
 set drc_report [file join $out_dir route_drc.rpt]
 for {set round 1} {$round <= 3} {incr round} {
