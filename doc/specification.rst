@@ -509,7 +509,10 @@ buffer, then drives about 100 um of leaf net across the inner bank, and a
 The banks share the clock gates' branch and are balanced with the registers.
 
 At the top the clock enters under the vertical channel. Sinks within 600 um of
-the pin stay on the clock input. The others are split into a west and an east
+the pin stay on the clock input, and so do sinks within 1000 um of it that
+stand nearer it than their side's hub, since the tree builder moves a hub's
+buffer to the middle of the box around its sinks and one far sink would drag
+it. The others are split into a west and an east
 side, and each side gets a hub at the middle of its sinks, fed by a trunk of
 ``sg13g2_buf_16`` every 500 um along the south band. The west trunk turns
 north east of the strips, because the clock layers cannot cross a strip. A

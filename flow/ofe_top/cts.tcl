@@ -57,6 +57,7 @@ proc clock_buffer {name master x y input_net} {
 # at the slow corner (r10). Each side gets a hub at the middle of its sinks,
 # fed by a trunk of sg13g2_buf_16, and the builder makes a tree below each hub.
 # Sinks within 600 um of the clock pin, such as the core reset synchronizer,
+# and sinks within 1000 um of it that stand nearer it than their side's hub
 # stay on the clock input and get their delay in the leaf balancing.
 set split_x [expr {$root_x}]
 set sides {west {} east {}}
@@ -74,6 +75,29 @@ foreach iterm [$clock_input getITerms] {
   }
   set side [expr {$x < $split_x ? "west" : "east"}]
   dict lappend sides $side [list $iterm $x $y]
+}
+# A sink within 1000 um of the clock pin, two legs of the trunk below, that
+# stands nearer the pin than its side's hub stays on the clock input too
+# The builder moves a hub's buffer to the middle of the box around the hub's
+# sinks, so one sink far from the others drags the hub and lengthens the path
+# to every other sink of its side: a core reset register placed 715 um from
+# the pin moved the west hub's buffer 830 um east of the middle of its sinks.
+dict for {side sinks} $sides {
+  set hub_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+  set hub_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+  set kept {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set to_root [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    if {$to_root < 1000.0 && $to_root < abs($x - $hub_x) + abs($y - $hub_y)} {
+      incr near_root
+      puts [format "cts: %s/%s at (%.0f, %.0f) um stays on the clock input, nearer the pin than the %s hub" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $x $y $side]
+      continue
+    }
+    lappend kept $sink
+  }
+  dict set sides $side $kept
 }
 puts "cts: $near_root sinks stay on the clock input"
 
