@@ -719,9 +719,8 @@ diode joined on Metal1, and a plate at 205 stands. ``make ci`` runs it.
    * - level
      - result
    * - ``ofe_part``
-     - passes (r27): 0 gates failing; 2 gates inside bank 3's SRAM stand at
-       211.6 on Metal5. Every port and SRAM input has its diode, 20 SRAM
-       inputs' within 150 um rather than 20 um.
+     - passes (r28): 0 gates failing, 0 standing. Every port and SRAM input
+       has its diode, 20 SRAM inputs' within 150 um rather than 20 um.
    * - ``ofe_top``
      - r27's top stopped at its routing stage, so the flow as committed
        has no top GDS with the diodes. On r27's trial x1, a top built with
