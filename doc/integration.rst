@@ -12,9 +12,11 @@ Both levels give SIGNOFF PASS in run r26, and the project's flat timing
 across the hierarchy meets setup, hold, skew and insertion delay in both
 modes. Every own check passes, the clock-layer report included. r26's top
 GDS, however, breaks the antenna rule when a driver or diode counts only
-from the metal that joins it (see `Antenna check`_). The flow with
-protection diodes beside the blocks' pins (run r27) has no signed-off
-layout yet. Release 1.0 has r20's layouts, on which the clock-layer report
+from the metal that joins it (see `Antenna check`_). With protection diodes
+beside the blocks' pins (run r28) the partition gives SIGNOFF PASS and both
+levels pass the antenna check, but the top's sign-off fails its clock slew
+check at one register clock pin (164.79 ps at typical against 150 ps) and
+its clock-layer report fails on 2 of 1,908 trunk nets. Release 1.0 has r20's layouts, on which the clock-layer report
 fails (see `What was not checked`_).
 
 The port list, formats and behaviour are given in *haapsalu-ofe interface*,
@@ -722,12 +724,10 @@ diode joined on Metal1, and a plate at 205 stands. ``make ci`` runs it.
      - passes (r28): 0 gates failing, 0 standing. Every port and SRAM input
        has its diode, 20 SRAM inputs' within 150 um rather than 20 um.
    * - ``ofe_top``
-     - r27's top stopped at its routing stage, so the flow as committed
-       has no top GDS with the diodes. On r27's trial x1, a top built with
-       one trunk-stage edit outside the flow, it passes: 0 gates failing,
-       12 standing at 200.1 to 211.6; that layout misses setup. r26's top
-       GDS, without the diodes, was reported at 242 on Metal4 for
-       ``u_part2/pw_data[108]`` (net ``net30998``).
+     - passes (r28): 0 gates failing, 6 standing at 200.3 to 201.7, on the
+       top with all four partitions placed. r26's top GDS, built again at commit
+       34413b2 without the diodes, fails: 2 gate shapes at 237.6 on Metal4,
+       at the gate behind ``u_part2``'s port ``pw_data[108]``.
 
 Partition
 =========
@@ -807,16 +807,15 @@ What was not checked
 
 The following are open, or were not run, at this release:
 
-- The antenna check counted from the joining metal has not passed at the
-  top: r26's top GDS fails it, and r27's top, with the protection diodes,
-  stopped at its routing stage on two fixed clock trunks over OpenROAD's
-  antenna rule (334.12 and 758.03 on Metal4, against 200).
-- r27's partition fails sign-off's clock-slew item at the typical corner
-  (157.94 ps against 150 ps at one register clock pin).
+- The layout with the protection diodes is not signed off at the top: r28's
+  top fails sign-off's clock-slew item at the typical corner (164.79 ps
+  against 150 ps at ``cfg_subpix_en``'s clock pin), and its clock-layer
+  report fails on 2 of 1,908 trunk nets. Flat timing, the floorplan checks
+  and scan shift did not run on it.
 
 - The clock-layer report fails at both levels on release 1.0's layouts
   (r20, r21). It passes at both levels on r26's layouts, which are not
-  released.
+  released, and in r28's partition.
 - The integrator port check times setup in ``func`` at the slow corner only
   (r26); hold and ``shift`` at the block's ports rest on the block's
   sign-off.

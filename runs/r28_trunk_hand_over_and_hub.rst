@@ -1,5 +1,5 @@
 r28: the trunk stage's antenna hand-over, the partition's channel buffers and the top's west hub
-===============================================================================================
+================================================================================================
 
 Session of 2026-12-28/29. Both levels were built with ``make`` in the build
 folder ``/var/cache/ofe-r28`` from an empty folder; no RTL changed (f12cd6f).
@@ -32,7 +32,9 @@ Runs
        at four threads on its layout.
    * - second top
      - the top's clock tree stage of 2b63c2b and every stage after it,
-       ``make all THREADS=8``, from 01:58.
+       ``make all THREADS=8``, 01:58 to 03:27; sign-off with ``--record -j
+       8``, the antenna check at six threads, and ``make part-clocks
+       top-clocks THREADS=2`` on its layout.
    * - r26 again
      - ``make all`` at commit 34413b2 (three threads, then five from the
        top's trunk stage), 22:21 to 01:51, then the antenna check from the
@@ -79,7 +81,8 @@ The trunk stage now hands a trunk that OpenROAD's antenna check still finds
 over the rule after its repair to the signal route, as r27's trial x1 did by
 hand, and writes for it which gates and diodes the wiring up to Metal4
 joins. In both top builds of this run the stage's repair left no trunk over
-the rule (8 trunks over the rule before it, 9 diodes), so the hand-over did
+the rule (first top: 8 trunks over before it, 9 diodes; second top: 7
+trunks, 8 diodes, and 1 more diode for the margin), so the hand-over did
 not run. The trace, run by hand on the first top's trunk database for the
 9 trunks that got diodes (``top_trunk_joins.txt``), shows 5 of the 11
 diodes on those trunks in a group of their own up to Metal4: joined only
@@ -109,7 +112,13 @@ and the top's latest sink before balancing by 0.31 ns.
 The first top's sign-off also failed ``clocks``: 198.89 ps of slew at
 typical at ``part_pw_valid[3]$_DFF_PN0_/CLK`` (4 pins over 150 ps). Its eco
 stage found ``clock_delay33422`` at 0.244 ns at the slow corner, already
-driven by an ``sg13g2_buf_16``, which its sizing cannot raise.
+driven by an ``sg13g2_buf_16``, which its sizing cannot raise. The second
+top fails the same way at ``cfg_subpix_en``, on ``clock_delay33918``
+(``sg13g2_buf_16``, 0.219 ns at the slow corner in the eco stage): a leaf
+net of the clock tree stage's balancing, driven from (1660, 1689) um, whose
+6 registers stand from x = 1029 to 2465 um (``cfg_subpix_en`` at the east
+end, 805 um from the driver), with 9 antenna diodes of the flow's repairs on
+it (read from the finishing database). The flow was not changed for it in this run.
 
 Top results
 -----------
@@ -133,8 +142,38 @@ Top results
      - setup -0.201 ns (the ``rst_n`` bound), hold -0.001 ns (fast), 0 slew
        violations
 
-The second top (flow of 2b63c2b) was still building when this record was
-first written; its results follow in a later commit.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second top (flow of 2b63c2b)
+   * - sign-off (``top2_signoff.txt``, with ``--record``)
+     - SIGNOFF FAIL, 29 checks pass (antenna, routing, DRC and LVS
+       among them); setup +0.022 ns, hold +0.089 ns; ``slack`` passes (36 items; the
+       ``rst_n`` recovery bound included); ``clocks`` fails: 164.79 ps of
+       slew at typical at ``cfg_subpix_en$_DFF_PN1_/CLK``, 1 of 3,105 pins
+       over 150 ps, in both modes
+   * - antenna check from the joining metal (``top2_antenna.txt``)
+     - passes: 0 gates failing, 6 standing at 200.3 to 201.7
+   * - protection diodes
+     - partition inputs 1,396 of 1,396 beside; partition loads 156 beside,
+       42 near; SRAM inputs 292 beside, 12 near
+   * - finishing stage (``top2_stages.txt``)
+     - setup +0.021 ns, hold +0.004 ns (fast), 0 slew violations; mean
+       clock latency 4.220 ns at the slow corner
+   * - clock-layer report (``own_checks.txt``)
+     - fails: 2 of 1,908 trunk nets partly off Metal4 and Metal5,
+       ``clknet_1_0_2_clock_hub_west_net`` (37.3 um; the eco stage's hub
+       delays changed it, and it was routed again among the signal nets)
+       and ``clknet_leaf_5_clock_hub_west_net`` (9.6 um; the trunk stage
+       handed it to the signal route for a router violation)
+   * - clock slew, own check (0.5 ns)
+     - passes: at most 0.312 ns (slow), 0 of 8,281 pins over 0.5 ns in
+       either mode
+
+The partition's own clock checks on its r28 layout pass: clock-layer report
+0 of 987 trunk nets off the clock layers; clock slew at most 0.192 ns
+(slow), 0 of 9,693 pins over 0.5 ns in either mode (``own_checks.txt``).
 
 r26's top and the antenna check
 -------------------------------
@@ -150,7 +189,7 @@ this run the check passes (0 gates failing).
 Not run
 -------
 
-On this run's layouts: flat timing, the floorplan checks, scan shift and
-the clock-layer report of either top, and the partition's own checks (clock
-report and slew, floorplan, scan shift); ``make signoff`` as one command.
-CI (``.ci/run``) was not run in this session.
+On this run's layouts: flat timing, the floorplan checks and scan shift at
+either level; the clock-layer report and clock slew check of the first top;
+``make signoff`` as one command. CI (``.ci/run``) was not run in this
+session.

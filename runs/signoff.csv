@@ -16,17 +16,17 @@ ofe_part,timed_endpoints,26944
 ofe_part,wire_length_um,2.31533e+06
 ofe_top,bench_latency_cycles,272
 ofe_top,bench_tile_interval_cycles,66.46
-ofe_top,cell_area_um2,484276
+ofe_top,cell_area_um2,489217
 ofe_top,core_area_um2,1.64795e+07
 ofe_top,die_area_um2,1.66066e+07
 ofe_top,die_aspect,1.59735
 ofe_top,excepted_endpoints,326
 ofe_top,exceptions,11
-ofe_top,hold_slack_ns,0.097575
+ofe_top,hold_slack_ns,0.089264
 ofe_top,max_delays_ns,8.417
 ofe_top,period_ns,8.417
-ofe_top,power_mw,196.937
-ofe_top,setup_slack_ns,-0.191244
+ofe_top,power_mw,197.443
+ofe_top,setup_slack_ns,0.021968
 ofe_top,synth_cells,6981
 ofe_top,timed_endpoints,19747
-ofe_top,wire_length_um,5.90526e+06
+ofe_top,wire_length_um,5.91255e+06
